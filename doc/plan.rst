@@ -1,0 +1,413 @@
+Whistler-CSI specification
+==========================
+
+Whistler-CSI keeps the uplink channel estimates of 32 users on 8 subbands, tracks the Gram matrix of each subband as the
+estimates change, and once a slot picks up to 16 layers per subband by greedy zero-forcing selection. It runs on one
+800 MHz core clock (``core_clk``) with a 100 MHz register ring (``ring_clk``) for control. The block is built in ASAP7 as
+one top level, ``whistler_csi``, with a hardened complex multiply-accumulate lane, ``csi_mac_lane``, placed ``LANES``
+times. ``LANES`` is 4, and 2 is the only other supported value.
+
+What is seen at the ports and registers is given in the interface specification. This document fixes the arithmetic,
+the data flow, the memories, the clocks and resets, the floorplan and the budgets. The Python model in ``model/``
+follows it bit for bit.
+
+Data flow
+---------
+
+We receive channel vectors on the SRS stream, average each into the channel store, and queue a row update of the
+Gram matrix for its user and subband. Row updates run one at a time on the MAC lanes. A select beat on the SRS stream
+queues a selection of all 8 subbands, which runs on the same lanes once every row update queued before it has written
+back. Each subband's result is sent on the result stream while the next subband is selected. The precoder reads channel
+vectors at any time through the channel read port.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - SRS ingest
+     - ``csi_srs_ingest``
+     - skid buffer, beat checks, staging of beats 0 to 2, read of the old vector, averaging, one commit of all 8
+       channel macros
+   * - channel store
+     - ``csi_chan_store``
+     - 8 channel macros, per-macro grant (initialization, read port, ingest, tracker), operand merges
+   * - read port
+     - ``csi_read_port``
+     - 4 beats of 2 macros each, first beat 3 cycles after the request
+   * - Gram tracker
+     - ``csi_gram_tracker``
+     - row-update sequencing, operand register, lane sums, mantissa scaling, Gram and norm write-back; holds the Gram
+       and norm macros and gives the selector a read port on them
+   * - MAC array
+     - ``csi_mac_array``, ``csi_mac_lane``
+     - ``LANES`` lanes of conj(a) b into 40-bit I and Q sums, operands from the tracker or the selector
+   * - greedy selector
+     - ``csi_selector``, ``csi_argmax``, ``csi_rsqrt``
+     - residual start, factor-column extension on the lanes, downdate, SINR, argmax, stop rule; holds the factor
+       macros
+   * - result stream
+     - ``csi_result_tx``
+     - layer headers, factor rows and subband summaries from the finished factor bank
+   * - control
+     - ``csi_scheduler``
+     - work queue, initialization sweep, lane owner, select barrier
+   * - register ring
+     - ``csi_ring_node``, ``csi_regs``
+     - ring frames, registers, configuration and status transfers to and from the core
+
+Number formats
+--------------
+
+All values are two's complement unless called unsigned. A complex value is stored with I in the low half and Q in the
+high half of its word. "Round" means add half of the last kept bit and shift right arithmetically (round half up).
+Widths below are exact and the model uses the same ones.
+
+Channel vector
+~~~~~~~~~~~~~~
+
+A vector holds 32 antennas of 16-bit I and 16-bit Q. Antenna ``a`` of a vector sits in bits ``[32a+31:32a]`` of the
+1,024-bit vector. SRS beat ``b`` carries antennas ``8b`` to ``8b+7``, and channel macro ``m`` holds antennas ``4m`` to
+``4m+3`` in bits ``[32j+31:32j]`` for antenna ``4m+j``. Every channel macro is addressed by ``{subband, user}``.
+
+Averaging
+~~~~~~~~~
+
+With the forgetting shift ``k`` (0 to 7) and the stored value ``h``, each I and each Q of an accepted vector ``x`` is
+averaged as
+
+* ``d = x - h`` in 17 bits,
+* ``h' = x`` for ``k = 0``, else ``h' = h + ((d + 2^(k-1)) >>> k)``.
+
+The result lies between ``h`` and ``x``, so it never overflows. The store is cleared after a core reset, so with
+``k > 0`` the first vectors of a user ramp up from zero.
+
+Norm and exponent
+~~~~~~~~~~~~~~~~~
+
+The raw norm ``N = sum over antennas (I^2 + Q^2)`` needs 37 bits. The norm macro keeps ``n = min(N >> 4, 2^32 - 1)``,
+unsigned. The user's exponent is ``e = 0`` for ``n = 0``, else ``e = (p + 2) >> 1`` where ``p`` is the position of the
+leading one of ``n``. Then ``1 <= e <= 16`` and ``2^(2e-2) <= n < 2^(2e)``. The exponent is never stored. Each unit
+that needs it computes it from ``n``.
+
+Gram entries
+~~~~~~~~~~~~
+
+The raw entry ``G[u][v] = sum over antennas conj(h_u) h_v`` is exact in 38-bit I and Q. It is stored as a mantissa of
+16-bit I and Q scaled by ``2^(11 - e_u - e_v)`` (so ``G / 16`` in norm units, divided by ``2^(e_u + e_v)``, with 15
+fraction bits). With ``s = 11 - e_u - e_v``, each of I and Q is
+
+* shifted left by ``s`` when ``s >= 0``,
+* rounded by ``-s`` bits when ``s < 0``,
+
+and then saturated to -32767 to +32767. The range is symmetric, so negating Q to form the conjugate never overflows.
+``G[v][u]`` is stored as the conjugate of the raw ``G[u][v]`` before rounding, so both orientations round alike.
+
+Selection values
+~~~~~~~~~~~~~~~~
+
+The selector works on one subband in a domain where each user's channel is divided by ``2^e``. The values are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - format
+     - definition
+   * - diagonal ``D_c``
+     - unsigned, 30 fraction bits
+     - ``n_c << (30 - 2e_c)``, or ``n_c >> 2`` for ``e_c = 16``; below 1.0
+   * - noise ``S_c``
+     - unsigned, 30 fraction bits
+     - ``min(sigma2 << (30 - 2e_c), 2^30)``, or ``min(sigma2 >> 2, 2^30)`` for ``e_c = 16``; ``2^30`` for ``e_c = 0``
+   * - residual ``r_c``
+     - unsigned 31 bits, 30 fraction bits
+     - starts at ``D_c + S_c``, which cannot overflow
+   * - off-diagonal ``g``
+     - 16-bit I and Q, 15 fraction bits
+     - the stored mantissa, conjugated when the stored orientation is the other one
+   * - factor entry ``l``
+     - 16-bit I and Q, 14 fraction bits
+     - saturated to -32767 to +32767
+   * - rsqrt ``(Y, t)``
+     - ``Y`` unsigned 17 bits, 16 fraction bits; ``t`` 0 to 15
+     - ``1 / sqrt(r) ~ Y 2^(t-16)``
+   * - metric ``(E, M)``
+     - 6-bit exponent, 16-bit mantissa
+     - ``r_c 2^(2e_c)`` as a floating value
+   * - SINR ``(SE, SM)``
+     - 7-bit exponent, 16-bit mantissa
+     - metric times the scale register
+
+``sigma2`` is the noise power in norm units (the unit of ``n``), a 32-bit unsigned register.
+
+A candidate is eligible while its bit in the user mask is set, its norm is nonzero, it is not selected, and
+``r_c > 2 S_c``. The floor of twice the noise keeps a user whose residual is mostly regularization from being picked,
+and since ``r_c <= D_c + S_c`` a user with ``S_c = 2^30`` (noise at or above its own norm) is never eligible. Residuals
+only fall, so a candidate that is not eligible stays so for the rest of the subband.
+
+The metric of candidate ``c`` is ``E = 2e_c + p`` and ``M = bits [p-1:p-16]`` of ``r_c``, zero-filled below bit 0, where
+``p`` is the position of the leading one of ``r_c``. The value is ``(1 + M/2^16) 2^(E - 30)`` in norm units. Argmax
+takes the largest ``{E, M}`` among eligible candidates, and the lowest index among equal ones.
+
+The SINR of the best candidate uses the 16-bit scale register ``scale`` (8 fraction bits). With
+``Q = (2^16 + M) scale``, 33 bits, and ``q`` the position of its leading one, ``SE = E + q - 16`` and
+``SM = bits [q-1:q-16]`` of ``Q``. The value is ``(1 + SM/2^16) 2^(SE - 38)``. For ``scale = 0`` the SINR is
+``{SE, SM} = 0``.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+For ``r > 0`` (31 bits, 30 fraction bits), let ``p`` be the position of its leading one and ``w = p - (p mod 2)``.
+Normalize to ``R' = r << (28 - w)`` for ``w <= 28``, or ``r >> 2`` for ``w = 30``, so ``2^28 <= R' < 2^30``, and set
+``t = (30 - w) / 2``. Then ``r = (R' / 2^28) 2^(-2t)`` and ``1/sqrt(r) = 2^t / sqrt(R' / 2^28)``.
+
+* The seed comes from a 192-entry table indexed by ``i = R'[29:22]`` (64 to 255):
+  ``Y0 = floor(2^16 / sqrt((i + 0.5) / 64))``.
+* One Newton step: ``A = (Y0 * Y0) >> 16`` (18 bits), ``B = (A * (R' >> 12)) >> 16`` (an 18-bit value near
+  ``2^16``), ``C = 3 * 2^16 - B``, ``Y = (Y0 * C) >> 17``, then ``Y = min(Y, 2^16)``.
+
+The result ``(Y, t)`` gives ``1/sqrt(r) ~ Y 2^(t - 16)``. The model's tests measure its error over every seed
+interval.
+
+Selection
+~~~~~~~~~
+
+For each subband ``s`` from 0 to 7, the selector reads the 32 norms, forms ``e_c``, ``D_c``, ``S_c`` and ``r_c``, and
+clears the selected flags. Step ``k`` then runs while ``k < min(layer_limit, 16)``:
+
+#. Find the eligible candidate with the best metric. If none is eligible, the subband ends with ``k`` layers.
+#. Form the SINR. If ``{SE, SM}`` is below the threshold register, the subband ends with ``k`` layers.
+#. Mark ``s_k`` selected and record layer ``k``: user ``s_k``, its exponent, ``SE`` and ``SM``.
+#. ``(Y, t) = rsqrt(r_{s_k})``. The diagonal entry is ``L = (r_{s_k} Y) >> (32 - t)``, stored as ``l_{k,s_k}`` with
+   I = ``min(L, 32767)`` and Q = 0.
+#. For each candidate ``c`` that was eligible in this step and is not ``s_k``:
+
+   * ``acc = sum over j < k of conj(l_{j,s_k}) l_{j,c}``, exact, with 28 fraction bits (the lanes' sum).
+   * ``num = (g << 13) - acc`` for each of I and Q, where ``g`` is the off-diagonal entry for ``(s_k, c)``.
+   * ``l_{k,c}``: each of I and Q is ``(num * Y + 2^(29 - t)) >>> (30 - t)``, saturated to -32767 to +32767.
+   * ``r_c = max(r_c - ((I^2 + Q^2) << 2), 0)``.
+
+Candidates that were not eligible get no factor entry in the step. The result of subband ``s`` is sent once its last
+step ends.
+
+Sizes that follow from the formats: ``acc`` is at most 16 products of 2 x 2, so 7 integer bits and 28 fraction bits fit
+the lanes' 40 bits. The largest mantissa shift is 21 bits right (``e_u = e_v = 16``) and 9 bits left
+(``e_u = e_v = 1``).
+
+Accuracy
+~~~~~~~~
+
+The model's accuracy run (``make accuracy``) draws 200 random drops of 32 users with powers spread uniformly over
+40 dB, runs the selection in the formats above and in double precision with the same noise and stop rule, and compares
+the selected sets and the SINR of each layer. The figures are in the model's record in ``runs/``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - words x bits
+     - contents
+   * - ``u_chan[0..7]``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - address ``{subband, user}``; macro ``m`` holds antennas ``4m`` to ``4m+3``
+   * - ``u_gram[0..3]``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - off-diagonal Gram mantissas, 4 entries a word
+   * - ``u_norm``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - address ``{subband, user}``, norm ``n``
+   * - ``u_factor[0..3]``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - factor entries of candidate ``c`` in macro ``c mod 4``, 2 entries a word
+
+Gram layout
+~~~~~~~~~~~
+
+The 496 off-diagonal pairs of a subband are stored once each, by the distance ``d = (v - u) mod 32``. A pair
+``{u, v}`` is kept as ``G[a][a + d]`` with ``a = u`` for ``d`` from 1 to 15, ``a = v`` (and ``d`` taken from ``v`` to
+``u``) for a distance of 17 to 31, and ``a = min(u, v)`` for ``d = 16``. The entry lies in bank ``(u + v) mod 4``, at
+address ``{subband, a}``, in slot ``(d - 1) >> 2`` (bits ``[32q+31:32q]`` for slot ``q``). Every word of a bank holds
+the 4 distances of one ``a`` that fall in that bank, and the slot for ``d = 16`` of a word with ``a >= 16`` is never
+written.
+
+The row of any user ``c`` is read in 5 cycles: one cycle reads the word ``{s, c}`` of all four banks (15 or 16
+entries), and four more cycles read the other entries, one word of each bank per cycle. A tracker write of one entry
+is a read, a merge of its slot, and a write of the word.
+
+Factor layout
+~~~~~~~~~~~~~
+
+Entry ``l_{j,c}`` lies in macro ``c mod 4`` at address ``{bank, c >> 2, j >> 1}``, in bits ``[31:0]`` for even ``j``
+and ``[63:32]`` for odd ``j``, written by mask. The bank is the subband's parity. Subband ``s + 2`` reuses the bank of
+subband ``s`` only after the result of ``s`` has left, so a stalled ``res_ready`` stalls the selection and never loses a
+result.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset the scheduler writes zero to every address of the channel, Gram and norm macros, one address a
+cycle on all 13 macros, for 256 cycles. ``srs_ready`` and ``rd_req_ready`` stay low until the sweep ends, so no output
+depends on power-up contents. The factor store is written before it is read in every selection and is not cleared.
+
+Units in detail
+---------------
+
+SRS ingest
+~~~~~~~~~~
+
+Beats are accepted through a registered ``srs_ready``. The ingest counts beats 0 to 3 of a vector, stages beats 0 to 2
+(768 bits), and on beat 3 with ``srs_last`` and the same user and subband as beat 0 it has a complete vector. It then
+takes all 8 channel macros for one cycle to read the old vector at ``{subband, user}``, forms the average, and takes
+all 8 macros again for the commit, which also queues a row update. A vector for the same user and subband as the one
+before reads the committed value, because the read follows the previous commit. The rules for broken vectors and the
+select beat are in the interface specification. The forgetting shift is copied from the configuration at beat 0.
+
+Channel store and read port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel macro is granted per cycle in this order: initialization sweep, read port, ingest, tracker. The ingest
+needs all 8 macros in one cycle, so it is granted only in a cycle with no read-port access, and while it waits the
+read port accepts no new request. Its commit is also held off while the tracker is part-way through reading the same
+vector.
+
+A read takes macros ``2b`` and ``2b+1`` in the ``b``-th cycle after the request register is loaded. The read-port
+merge register takes the two macro outputs directly, and drives ``rd_rsp_data``. The first beat is therefore
+presented in the third cycle after the request handshake, and the 4 beats follow without a gap.
+
+The tracker reads at most one word from the west macros (0 to 3) and one from the east macros (4 to 7) in a cycle.
+Each half's outputs are merged by a registered AND-OR tree beside the macros, so 256 bits reach the MAC array.
+
+Gram tracker
+~~~~~~~~~~~~
+
+A row update of user ``u`` in subband ``s`` visits ``v = u, u+1, ... u+31`` (mod 32). For each ``v`` it reads the 8
+words of ``h_v`` in any order, as macros come free, at most one word from each half a cycle, into a queue of 4 words.
+The queue feeds one word a cycle to the lanes: lane ``l`` gets antenna ``l`` of the word as ``b`` and the same antenna
+of ``h_u`` as ``a``. During ``v = u`` each word is also copied into the 1,024-bit operand register, which supplies
+``a`` for the rest of the row. With 2 lanes, each word takes two cycles (antennas 0 and 1, then 2 and 3).
+
+After the 8 words of ``v`` the lane sums are added into ``G[u][v]``. For ``v = u`` this gives ``N`` and the norm ``n_u``,
+which is written to the norm macro and sets ``e_u``. For each other ``v`` the tracker reads ``n_v`` from the norm
+macro, scales ``G[u][v]`` to its mantissa and writes it by read, merge and write. Writes are done one at a time in
+order, so two writes of one word never overlap. A row takes 256 cycles with 4 lanes, and rows follow each other with
+no gap while the queue holds work.
+
+Selector
+~~~~~~~~
+
+The factor-column extension runs on the lanes in groups of ``LANES`` candidates: lane ``l`` handles candidate
+``4g + l`` of group ``g`` (with 2 lanes, groups of 2) and reads its factor macro. At the start of step ``k`` the
+selector reads the Gram row of ``s_k`` (5 cycles) and the factor column of ``s_k`` (``k`` entries, 2 a word) into
+operand registers, then issues ``k`` products per group, skipping groups with no eligible candidate. Step 0 has no
+products. The step's critical loop is held by an assertion: from the last residual update of a step to the first
+factor-store read of the next takes at most 14 cycles. Argmax takes 2 cycles and rsqrt 5.
+
+Result stream
+~~~~~~~~~~~~~
+
+``csi_result_tx`` sends the layers of a finished subband in order, each as a header beat and its factor row read from
+the factor bank, then a summary beat. The factor store gives the selector priority over ``csi_result_tx``.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.25 ns
+     - everything but the ring node and registers
+   * - ``ring_clk``
+     - 10 ns
+     - ring node, registers, their half of each transfer
+
+The clocks are asynchronous. The only crossings are the configuration transfer (ring to core), the status transfer
+(core to ring) and the resets. Each transfer is a four-phase handshake: the sender loads a held bank, raises its
+request, and keeps the bank until it sees the receiver's synchronized acknowledge. The receiver copies the whole bank
+in one cycle when its synchronized request is high and its acknowledge is low, and then raises the acknowledge. A
+sender starts a transfer only once the acknowledge of the last one is low. The held banks have no reset, so a reset
+of the sending side never changes a bank that the receiver may be copying.
+
+Each side forces a transfer when it leaves reset. The ring sends its configuration, and the core sends status with
+its first-after-reset flag set, which the ring answers with its configuration. The ring also sends the configuration
+after every register write. The core sends status again whenever the last status transfer has ended.
+
+Both resets are synchronized on both edges by ``csi_reset_sync``. Two cycles after the pin falls the port handshakes are
+blocked (``srs_ready``, ``rd_req_ready`` and ``res_valid`` are cleared in their flops), and one cycle later the
+synchronous reset is applied to every flop of the domain. The clock must run during reset. The minimum reset length is
+8 cycles of the domain's own clock: 4 to apply the reset, and the rest as margin for the other side's handshake flops
+to settle. ``test_mode`` takes the reset pins straight to the logic and forces the test enable of every clock gate.
+
+All flops but those of the reset synchronizers have a synchronous reset. The reset is ORed into every clock-gate
+enable, so gated registers see it.
+
+Full scan uses 16 chains, with no chain mixing clock domains, the ring domain on its own chain, each lane one segment
+through its own scan ports, and no chain ending on a synchronizer's first stage. Shift runs both clocks at 100 MHz.
+
+Partition
+---------
+
+``csi_mac_lane`` is hardened once and placed ``LANES`` times. Its ports are registered on both sides. Its budgets give
+each side half a period. Signals stay on M2 to M5 inside the lane, with supply straps on M6 as block pins. Its Liberty
+views are written one corner per session, from an SDC without a driving cell on the clock. The IR-drop limit is shared
+out as 2.5% at the top and 0.5% inside the lane.
+
+Floorplan, first cut
+--------------------
+
+* The SRAMs take 18,330 um2 (12 x 1,404, 351 and 4 x 281). With about 3,000 um2 of top cells and four lane footprints
+  of about 1,100 um2, 53% starting utilization gives a core near 270 x 180 um on a 3:2 die. The outline is fixed at
+  RTL freeze from the synthesized area.
+* The twelve 256 x 128 macros sit in one row along the south edge, west to east ``u_chan[0..7]`` and then
+  ``u_gram[0..3]``. They are paired, one of each pair mirrored, so that the pins of a pair face a shared channel of
+  about 8 um. Macros block M1 to M4 only, so south-edge pins cross them on M5 and M7.
+* North of the row, the ingest datapath sits above the west channel macros, the lanes side by side above the middle
+  of the row where the two operand halves meet, and the tracker and selector east of them, with ``u_factor[0..3]``
+  and ``u_norm`` above the Gram macros. The ring node sits in the north-west near its pins.
+* Power uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh. Supply points on M9 follow a bump
+  grid of about 50 um, each bump given as points along the M9 straps under a pad of about 16 um.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - how it is met
+   * - core clock
+     - 1.25 ns at SS, 38 ps setup uncertainty, 5% OCV, 10% on the SRAM views
+     - multiplier in two stages, argmax in two, rsqrt in five, macro inputs from flops through at most the grant
+       logic, macro outputs captured at once
+   * - ``rd_req_ready``
+     - 500 ps in plus 625 ps out leave 87 ps
+     - driven from a flop
+   * - read latency
+     - first beat within 4 cycles
+     - 3 cycles
+   * - selector step
+     - 14 cycles
+     - 2 argmax, 1 issue of the first read, assertion in the RTL
+   * - row update
+     - 256 cycles with SRS saturated
+     - one word a cycle from a queue fed by two halves
+   * - selection
+     - 2,000 cycles a subband
+     - about 910 issue cycles and 400 of step overhead
+   * - hold buffers
+     - under 10% of standard-cell area
+     - SRAM clock pins about 25 ps ahead of the flops
