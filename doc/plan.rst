@@ -147,6 +147,10 @@ A candidate is eligible while its bit in the user mask is set, its norm is nonze
 and since ``r_c <= D_c + S_c`` a user with ``S_c = 2^30`` (noise at or above its own norm) is never eligible. Residuals
 only fall, so a candidate that is not eligible stays so for the rest of the subband.
 
+The floor must lie above the rounding left in the residual of a user that is a copy of one already selected. That
+rounding is up to about 2^-12 of ``D``, so ``sigma2`` must be at least 2^-12 of the strongest user's norm for the floor
+to reject such a copy. With a smaller ``sigma2`` the threshold register has to stop the layer instead.
+
 The metric of candidate ``c`` is ``E = 2e_c + p`` and ``M = bits [p-1:p-16]`` of ``r_c``, zero-filled below bit 0, where
 ``p`` is the position of the leading one of ``r_c``. The value is ``(1 + M/2^16) 2^(E - 30)`` in norm units. Argmax
 takes the largest ``{E, M}`` among eligible candidates, and the lowest index among equal ones.
@@ -193,8 +197,8 @@ Candidates that were not eligible get no factor entry in the step. The result of
 step ends.
 
 Sizes that follow from the formats: ``acc`` is at most 16 products of 2 x 2, so 7 integer bits and 28 fraction bits fit
-the lanes' 40 bits. The largest mantissa shift is 21 bits right (``e_u = e_v = 16``) and 9 bits left
-(``e_u = e_v = 1``).
+the lanes' 40 bits. The largest mantissa shift is 21 bits right (``e_u = e_v = 16``) and 11 bits left
+(``e_u = e_v = 0``, a vector with ``N < 16``).
 
 Accuracy
 ~~~~~~~~

@@ -1,0 +1,235 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for
+one kind of fault: ordinary operation, limits and mode changes, and budgets. A second reading of the plan against the
+requirements added six cases (S1 to S6). Each row gives the failing case, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - With ingest at one beat a cycle and priority over the tracker, a one-cycle load of ``h_u`` from all 8 macros is
+       never granted, and a fixed read order gives 384 to 640 cycles a row.
+     - serious
+     - A row starts with ``v = u`` and copies each word into the operand register as it passes. The tracker reads any
+       unread word whose macro is free, one per half a cycle, into a 4-word queue.
+     - ``workload`` (``FIGURE row_update_cycles``)
+   * - O2
+     - Vector C of user 1 after the select beat is committed while row B still runs, so row B reads the new
+       ``h_1`` against the old norm, and a residual goes negative.
+     - serious
+     - The select beat is a barrier. No vector accepted after it is committed until every row update queued before
+       it has written back. Tracker reads are interlocked with commits of the same vector.
+     - ``barrier``
+   * - O3
+     - The kit's single-port models OR a write into the old word, so the sweep leaves power-up values in place. The
+       256 x 128 macro has no write mask.
+     - serious
+     - Our own overwrite models of all three macros. Gram writes are read, merge and write, one at a time.
+     - every run, on RTL and netlists
+   * - O4
+     - 16-bit Gram entries at a fixed scale cannot cover 32-bit norms. Two users 40 dB down lose their correlation.
+     - serious
+     - Block floating point with a per-user exponent from the norm, and selection in the scaled domain.
+     - ``spread``, and the model's accuracy run
+   * - minor
+     - The read port meets 3 cycles only if the request register drives the macro address through the grant logic.
+     - minor
+     - The specification says so, and the merge register takes the macro outputs directly.
+     - ``workload`` (``FIGURE read_latency_cycles``)
+   * - minor
+     - The throughput goals assume 4 lanes.
+     - minor
+     - ``LANES`` is 4. The goals would scale by 4/``LANES`` for 2 lanes.
+     - sizing record
+   * - minor
+     - A result row for an even layer carries the unwritten half of its last factor word.
+     - minor
+     - Entries past the diagonal are sent as zero.
+     - ``workload``
+   * - minor
+     - The read-port and ingest wait rules could deadlock when both start on one vector in one cycle.
+     - minor
+     - The macro grant decides, with the read port first.
+     - ``read_commit``
+   * - minor
+     - The result stream and the selector share the factor-store read ports.
+     - minor
+     - The selector has priority, so the step bound holds.
+     - ``backpressure``, step assertion
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - After one domain's reset the core's configuration depends on how many writes came before it, because a toggle
+       detector restarts at 0.
+     - serious
+     - Four-phase transfers of the whole bank. Each side forces a transfer when it leaves reset, and the ring answers
+       the core's first status with its configuration.
+     - ``resets``
+   * - L2
+     - Ingest written beat by beat leaves a half-written vector when a vector breaks.
+     - serious
+     - Beats 0 to 2 are staged, and all 8 macros are written in one cycle after a good beat 3. Broken vectors are
+       dropped and counted.
+     - ``broken``
+   * - L3
+     - A select beat first after reset picks user 0 with a residual of 0 and takes rsqrt(0).
+     - serious
+     - An eligible flag per candidate (mask, nonzero norm, not selected, residual above twice the noise). Argmax
+       returns none when nothing is eligible, and the downdate saturates at zero.
+     - ``users``
+   * - L4
+     - With synchronous resets the ready outputs still read 1 on the first edge after the reset pin falls.
+     - serious
+     - Both edges of each reset are synchronized. The handshake flops are cleared one cycle before the domain's
+       synchronous reset (see S3).
+     - ``resets``
+   * - L5
+     - The ring node cannot find a frame boundary after its reset.
+     - serious
+     - Frames are runs of valid bytes with their length in the header. After reset the node parses nothing until
+       ``ring_in_valid`` has been low, and it drops a frame of the wrong length.
+     - ``ring``, ``resets``
+   * - minor
+     - A flop behind a clock gate with a low enable never sees its synchronous reset.
+     - minor
+     - The reset is ORed into every gate enable.
+     - gate-level simulation
+   * - minor
+     - A ring write during a selection or inside a vector would act part-way.
+     - minor
+     - Selection registers are copied at the select beat and the forgetting shift at beat 0.
+     - ``ring``
+   * - minor
+     - The regularized diagonal can overflow 32 bits.
+     - minor
+     - In the scaled domain ``D + S`` stays below 2^31 and cannot overflow.
+     - model tests
+   * - minor
+     - A core reset cuts a read response or a result frame.
+     - minor
+     - The interface specification says what the consumer sees.
+     - ``resets``
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The tracker cannot feed its operands within 256 cycles (O1 from the budget side).
+     - serious
+     - As O1.
+     - ``workload``
+   * - B2
+     - Choosing ``LANES`` nearest 49,000 cells picks 2 lanes when a lane exceeds about 8,500 cells, and 2 lanes miss the
+       locked throughput goals.
+     - serious
+     - The goals scale by 4/``LANES``, and the cell figures in the limits are ceilings.
+     - sizing record
+   * - B3
+     - The top's 2.5% IR share fails with one feed point per bump.
+     - serious
+     - Each bump is given as points along the M9 straps under its pad.
+     - ``signoff`` ir at both levels
+   * - B4
+     - A 40 ps SRAM lead on top of 84 ps of flop skew exceeds the 80 ps window, and hold at FF still needs buffers on
+       most SRAM inputs.
+     - serious
+     - An SRAM lead of about 25 ps, flop skew within 40 ps, gated branches balanced, two hold buffers budgeted on each
+       SRAM input, lead and skew checked at SS and FF.
+     - skew, insertion and hold-buffer scripts on the routed design
+   * - minor
+     - signoff counts each lane's whole footprint in utilization.
+     - minor
+     - Starting utilization counts lane footprints, which moves the core to about 270 x 180 um.
+     - floorplan check
+   * - minor
+     - ``rd_req_ready`` has 87 ps left between its input and output budgets.
+     - minor
+     - It is driven from a flop.
+     - ``signoff`` timing
+   * - minor
+     - About 8,000 flops make 16 chains of about 500.
+     - minor
+     - The chain length follows the count at synthesis.
+     - scan shift simulation
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A read every 4 cycles takes macro pairs in turn, so no cycle has all 8 macros free and the ingest commit
+       waits forever.
+     - serious
+     - While the ingest waits for the macros, ``rd_req_ready`` drops after the current read. The ingest waits for at
+       most one read, and a request at most 2 cycles.
+     - ``read_commit``
+   * - S2
+     - A subband with zero layers sends nothing, so the consumer cannot tell an empty result from a late one or keep
+       count of subbands.
+     - serious
+     - Every subband ends with a summary beat carrying its number, its layer count and ``res_last``.
+     - ``users``
+   * - S3
+     - A reset asserted asynchronously reaches the ready outputs inside the consumer's setup window.
+     - serious
+     - The reset assertion is synchronized too. The ready and valid flops are cleared one cycle before the internal
+       reset, and the minimum reset length allows for it.
+     - ``resets``
+   * - S4
+     - A ring reset alone can load default or mixed configuration into the running core, depending on history.
+     - serious
+     - The held banks have no reset and a transfer starts only once the last acknowledge is low, so a ring reset
+       never changes a bank that the core may copy. The core keeps its configuration until the ring's post-reset
+       transfer.
+     - ``resets``
+   * - S5
+     - With six lanes the operand structure can feed only four.
+     - serious
+     - ``LANES`` is limited to 2 or 4, both accepted values. The specification gives no six-lane mapping.
+     - sizing record
+   * - S6
+     - A select beat inside an unfinished vector may or may not start a selection.
+     - serious
+     - The breaking beat is not part of the dropped vector. A select beat starts its selection, and a beat with a new
+       user or subband is beat 0 of the next vector.
+     - ``broken``
