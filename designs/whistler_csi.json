@@ -29,12 +29,29 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "whistler_csi_tb",
+    "files": ["tb/whistler_csi_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=broken",
+      "+test=readmeet",
+      "+test=ring",
+      "+test=reset",
+      "+test=select",
+      "+test=barrier",
+      "+test=spread"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/csi_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64", "csi_mac_lane"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/settings/whistler_csi.tcl", "sdc": ["constraints/whistler_csi.func.sdc"]},
   "goal": {"figure": "bench_select_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
