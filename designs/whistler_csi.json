@@ -34,7 +34,7 @@
     "files": ["tb/whistler_csi_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 20,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",

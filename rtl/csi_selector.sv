@@ -1043,14 +1043,17 @@ module csi_selector #(
 
   // TIMES Y, TWO STAGES
 
-  // The numerator is split at bit 18 rather than Y, which kept each half product near 18 x 17 bits.
+  // The numerator is cut into three pieces of 13, 12 and 12 bits, each times all of Y, so the first
+  // stage holds three short products and the second one sum.
   logic               m1_valid;
   logic               m1_diag;
   logic [4:0]         m1_user;
-  logic [34:0]        m1_low_i;
-  logic [34:0]        m1_low_q;
-  logic signed [36:0] m1_high_i;
-  logic signed [36:0] m1_high_q;
+  logic [29:0]        m1_low_i;
+  logic [29:0]        m1_low_q;
+  logic [28:0]        m1_middle_i;
+  logic [28:0]        m1_middle_q;
+  logic signed [29:0] m1_high_i;
+  logic signed [29:0] m1_high_q;
   logic signed [17:0] y_signed;
 
   assign y_signed = $signed({1'b0, root_y});
@@ -1066,10 +1069,12 @@ module csi_selector #(
   always_ff @(posedge clk) begin
     m1_diag   <= n1_diag;
     m1_user   <= n1_user;
-    m1_low_i  <= 35'(n1_num_i[17:0]) * 35'(root_y);
-    m1_low_q  <= 35'(n1_num_q[17:0]) * 35'(root_y);
-    m1_high_i <= $signed(n1_num_i[36:18]) * y_signed;
-    m1_high_q <= $signed(n1_num_q[36:18]) * y_signed;
+    m1_low_i    <= 30'(n1_num_i[12:0]) * 30'(root_y);
+    m1_low_q    <= 30'(n1_num_q[12:0]) * 30'(root_y);
+    m1_middle_i <= 29'(n1_num_i[24:13]) * 29'(root_y);
+    m1_middle_q <= 29'(n1_num_q[24:13]) * 29'(root_y);
+    m1_high_i   <= $signed(n1_num_i[36:25]) * y_signed;
+    m1_high_q   <= $signed(n1_num_q[36:25]) * y_signed;
   end
 
   logic               m2_valid;
@@ -1092,8 +1097,8 @@ module csi_selector #(
   always_ff @(posedge clk) begin
     m2_diag <= m1_diag;
     m2_user <= m1_user;
-    m2_p_i  <= $signed(54'(m1_low_i)) + (54'(m1_high_i) <<< 18) + rounding;
-    m2_p_q  <= $signed(54'(m1_low_q)) + (54'(m1_high_q) <<< 18) + rounding;
+    m2_p_i  <= $signed(54'(m1_low_i)) + $signed(54'(m1_middle_i) << 13) + (54'(m1_high_i) <<< 25) + rounding;
+    m2_p_q  <= $signed(54'(m1_low_q)) + $signed(54'(m1_middle_q) << 13) + (54'(m1_high_q) <<< 25) + rounding;
   end
 
   // SHIFT AND SATURATE

@@ -195,6 +195,9 @@ class Case:
         self.frame(model.build_frame(hop, False, addr, filler), gap)
 
     def configure(self, **fields):
+        # A select beat copies the registers when it is accepted, and a vector copies the shift at its beat 0, so
+        # no write may overtake a beat that is still waiting for srs_ready.
+        self.wait(WAIT_DRAINED)
         places = {"forget_shift": (0x00, 1), "layer_limit": (0x01, 1), "sinr_scale": (0x02, 2),
                   "sigma2": (0x04, 4), "sinr_threshold": (0x08, 4), "user_mask": (0x0C, 4)}
         for name, value in fields.items():
