@@ -23,7 +23,7 @@ Ordinary operation
        never granted, and a fixed read order gives 384 to 640 cycles a row.
      - serious
      - A row starts with ``v = u`` and copies each word into the operand register as it passes. The tracker reads any
-       unread word whose macro is free, one per half a cycle, into a 4-word queue.
+       unread word whose macro is free, one per half a cycle, into a 7-word queue.
      - ``workload`` (``FIGURE row_update_cycles``)
    * - O2
      - Vector C of user 1 after the select beat is committed while row B still runs, so row B reads the new
@@ -91,7 +91,7 @@ Limits, errors and mode changes
    * - L2
      - Ingest written beat by beat leaves a half-written vector when a vector breaks.
      - serious
-     - Beats 0 to 2 are staged, and all 8 macros are written in one cycle after a good beat 3. Broken vectors are
+     - The vector is built in a held register, and all 8 macros are written in one cycle after a good beat 3. Broken vectors are
        dropped and counted.
      - ``broken``
    * - L3

@@ -360,7 +360,7 @@ Resets
      - what it leaves
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles, with the clock running
-     - every core flop: queued work, a running selection, a read response or result frame part-way, the staged
+     - every core flop: queued work, a running selection, a read response or result frame part-way, the held
        beats, ``broken_count`` and ``select_count``; then the sweep clears the channel, Gram and norm macros
      - the ring's registers, which the core receives again in the ring's answer to its first status transfer
    * - ``ring_rst_n`` alone

@@ -5,7 +5,7 @@ Whistler-CSI keeps the uplink channel estimates of 32 users on 8 subbands, track
 estimates change, and once a slot picks up to 16 layers per subband by greedy zero-forcing selection. It runs on one
 800 MHz core clock (``core_clk``) with a 100 MHz register ring (``ring_clk``) for control. The block is built in ASAP7 as
 one top level, ``whistler_csi``, with a hardened complex multiply-accumulate lane, ``csi_mac_lane``, placed ``LANES``
-times. ``LANES`` is 4, and 2 is the only other supported value.
+times. ``LANES`` is 2, set at trial synthesis (see Sizing), and 4 is the only other supported value.
 
 What is seen at the ports and registers is given in the interface specification. This document fixes the arithmetic,
 the data flow, the memories, the clocks and resets, the floorplan and the budgets. The Python model in ``model/``
@@ -28,7 +28,7 @@ vectors at any time through the channel read port.
      - work
    * - SRS ingest
      - ``csi_srs_ingest``
-     - skid buffer, beat checks, staging of beats 0 to 2, read of the old vector, averaging, one commit of all 8
+     - beat checks, read of the old vector at beat 0, averaging beat by beat, one commit of all 8
        channel macros
    * - channel store
      - ``csi_chan_store``
@@ -269,12 +269,15 @@ Units in detail
 SRS ingest
 ~~~~~~~~~~
 
-Beats are accepted through a registered ``srs_ready``. The ingest counts beats 0 to 3 of a vector, stages beats 0 to 2
-(768 bits), and on beat 3 with ``srs_last`` and the same user and subband as beat 0 it has a complete vector. It then
-takes all 8 channel macros for one cycle to read the old vector at ``{subband, user}``, forms the average, and takes
-all 8 macros again for the commit, which also queues a row update. A vector for the same user and subband as the one
-before reads the committed value, because the read follows the previous commit. The rules for broken vectors and the
-select beat are in the interface specification. The forgetting shift is copied from the configuration at beat 0.
+Beats are accepted through a registered ``srs_ready``. At beat 0 the ingest takes all 8 channel macros for one cycle
+to read the old vector at ``{subband, user}`` into a 1,024-bit held register, and copies the forgetting shift. Each
+accepted beat is then averaged into its quarter of the held register, 16 values a beat, so the register holds the new
+vector once beat 3 has arrived. On beat 3 with ``srs_last`` and the same user and subband as beat 0 the ingest takes all
+8 macros again for the commit, which also queues a row update. A broken vector is simply never committed. Only the
+ingest writes the channel macros, and it reads the next vector's old value after the previous commit, so a vector for
+the same user and subband as the one before reads the committed value. ``srs_ready`` drops for about 3 cycles after
+each beat 0 while the old vector is read. The rules for broken vectors and the select beat are in the interface
+specification.
 
 Channel store and read port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +298,10 @@ Gram tracker
 ~~~~~~~~~~~~
 
 A row update of user ``u`` in subband ``s`` visits ``v = u, u+1, ... u+31`` (mod 32). For each ``v`` it reads the 8
-words of ``h_v`` in any order, as macros come free, at most one word from each half a cycle, into a queue of 4 words.
+words of ``h_v`` in any order, as macros come free, at most one word from each half a cycle, into a queue of 7 words.
+A read reaches the queue two cycles after its grant, and a word keeps its place until it leaves, so 7 words are
+needed to keep one word a cycle flowing while the read port and the ingest take macros (4 words gave rows of about
+300 cycles).
 The queue feeds one word a cycle to the lanes: lane ``l`` gets antenna ``l`` of the word as ``b`` and the same antenna
 of ``h_u`` as ``a``. During ``v = u`` each word is also copied into the 1,024-bit operand register, which supplies
 ``a`` for the rest of the row. With 2 lanes, each word takes two cycles (antennas 0 and 1, then 2 and 3).
@@ -321,6 +327,34 @@ Result stream
 
 ``csi_result_tx`` sends the layers of a finished subband in order, each as a header beat and its factor row read from
 the factor bank, then a summary beat. The factor store gives the selector priority over ``csi_result_tx``.
+
+Sizing
+------
+
+The plan sets ``LANES`` after the first synthesis, to the even value that brings the whole design nearest 49,000
+cells. The first synthesis of each level, at ``LANES`` = 4, gave the counts below (the flow's synthesis, ASAP7 at SS,
+buffers and ties left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+   * - ``csi_mac_lane``
+     - 10,193
+   * - ``whistler_csi`` without its lanes
+     - 75,209
+   * - top with 4 lanes
+     - 115,981
+   * - top with 2 lanes
+     - about 95,000
+
+Both counts are far above the plan's estimates (6,000 a lane and 24,500 for the top), and 2 lanes come nearest
+49,000, so ``LANES`` is 2. The selector is most of the difference: its candidate state, factor and Gram operand
+registers and the shared numerator datapath come to about 37,000 cells against 9,000 planned. Throughput scales with
+the lane count, so the row update takes 512 cycles and a subband's selection about 2,700, against goals of 256 and
+2,000 that assume 4 lanes (4,000 and 512 once scaled by 4/``LANES``). The per-unit counts and the runs that gave them
+are in the sizing record in ``runs/``.
 
 Clocks, resets and test
 -----------------------
@@ -407,11 +441,11 @@ Budgets
      - 14 cycles
      - 2 argmax, 1 issue of the first read, assertion in the RTL
    * - row update
-     - 256 cycles with SRS saturated
-     - one word a cycle from a queue fed by two halves
+     - 256 cycles with SRS saturated, for 4 lanes
+     - one word a cycle from a queue fed by two halves; 512 cycles with 2 lanes
    * - selection
-     - 2,000 cycles a subband
-     - about 910 issue cycles and 400 of step overhead
+     - 2,000 cycles a subband, for 4 lanes
+     - 1,649 cycles measured with 4 lanes, 2,673 with 2
    * - hold buffers
      - under 10% of standard-cell area
      - SRAM clock pins about 25 ps ahead of the flops

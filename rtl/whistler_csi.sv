@@ -1,6 +1,6 @@
 // Whistler-CSI top: channel store, Gram tracking, greedy selection and the register ring.
 module whistler_csi #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
