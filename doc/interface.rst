@@ -373,8 +373,9 @@ Resets
      - everything
      -
 
-The port handshakes are blocked 2 cycles after a reset pin falls, one cycle before the logic behind them is reset, so no
-port accepts a transfer while that logic is in reset. A beat or request accepted in the cycles before that is lost with
+Counting the first clock edge that sees a reset pin low as edge 1, a port can still take a transfer at edges 1 to 3,
+and from edge 4 on it takes none until the reset and the sweep have ended. The logic behind the ports is reset at
+edge 4, so no port accepts a transfer while that logic is in reset. A beat or request accepted in the cycles before that is lost with
 the reset. A read response cut by a core reset stops without ``rd_rsp_last``, and a result frame cut by it stops without
 its summary beat. The consumer must discard the cut frame.
 

@@ -317,10 +317,13 @@ Selector
 
 The factor-column extension runs on the lanes in groups of ``LANES`` candidates: lane ``l`` handles candidate
 ``4g + l`` of group ``g`` (with 2 lanes, groups of 2) and reads its factor macro. At the start of step ``k`` the
-selector reads the Gram row of ``s_k`` (5 cycles) and the factor column of ``s_k`` (``k`` entries, 2 a word) into
-operand registers, then issues ``k`` products per group, skipping groups with no eligible candidate. Step 0 has no
-products. The step's critical loop is held by an assertion: from the last residual update of a step to the first
-factor-store read of the next takes at most 14 cycles. Argmax takes 2 cycles and rsqrt 5.
+selector reads the factor column of ``s_k`` (``k`` entries, 2 a word) into an operand register while the reciprocal
+square root runs beside it, then issues ``k`` products per group, skipping groups with no eligible candidate. The Gram
+entries of a group are read from the four banks two cycles before its lane sums arrive, and the lanes of one group
+always fall in distinct banks. The numerator datapath serves one candidate a cycle, so a group takes as many cycles as
+the larger of ``k`` and its eligible lanes. Step 0 has no products. The step's critical loop is held by an assertion:
+from the last residual update of a step to the first factor-store read of the next takes at most 14 cycles. It takes 4
+(2 for argmax, 1 to choose and 1 to issue the read).
 
 Result stream
 ~~~~~~~~~~~~~
@@ -383,9 +386,9 @@ Each side forces a transfer when it leaves reset. The ring sends its configurati
 its first-after-reset flag set, which the ring answers with its configuration. The ring also sends the configuration
 after every register write. The core sends status again whenever the last status transfer has ended.
 
-Both resets are synchronized on both edges by ``csi_reset_sync``. Two cycles after the pin falls the port handshakes are
-blocked (``srs_ready``, ``rd_req_ready`` and ``res_valid`` are cleared in their flops), and one cycle later the
-synchronous reset is applied to every flop of the domain. The clock must run during reset. The minimum reset length is
+Both resets are synchronized on both edges by ``csi_reset_sync``. Counting the first clock edge that sees the pin low
+as edge 1, the handshake flops (``srs_ready``, ``rd_req_ready`` and ``res_valid``) are cleared at edge 3, so the last
+transfer a port can take is at edge 3, and every flop of the domain is reset at edge 4. The clock must run during reset. The minimum reset length is
 8 cycles of the domain's own clock: 4 to apply the reset, and the rest as margin for the other side's handshake flops
 to settle. ``test_mode`` takes the reset pins straight to the logic and forces the test enable of every clock gate.
 
@@ -439,7 +442,7 @@ Budgets
      - 3 cycles
    * - selector step
      - 14 cycles
-     - 2 argmax, 1 issue of the first read, assertion in the RTL
+     - 4 cycles, rsqrt beside the factor-column read, assertion in the RTL
    * - row update
      - 256 cycles with SRS saturated, for 4 lanes
      - one word a cycle from a queue fed by two halves; 512 cycles with 2 lanes

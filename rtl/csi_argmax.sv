@@ -37,7 +37,8 @@ module csi_argmax #(
       end
       for (int span = 1; span < 8; span = span * 2) begin
         for (int entry = 0; entry < 8; entry = entry + 2 * span) begin
-          if (level_found[entry + span] && (!level_found[entry] || level_key[entry + span] > level_key[entry])) begin
+          if (level_found[entry + span]
+              && (!level_found[entry] || level_key[entry + span] > level_key[entry])) begin
             level_found[entry] = 1'b1;
             level_index[entry] = level_index[entry + span];
             level_key[entry]   = level_key[entry + span];
@@ -82,7 +83,8 @@ module csi_argmax #(
     end
     for (int span = 1; span < 4; span = span * 2) begin
       for (int quarter = 0; quarter < 4; quarter = quarter + 2 * span) begin
-        if (final_found[quarter + span] && (!final_found[quarter] || final_key[quarter + span] > final_key[quarter])) begin
+        if (final_found[quarter + span]
+            && (!final_found[quarter] || final_key[quarter + span] > final_key[quarter])) begin
           final_found[quarter] = 1'b1;
           final_index[quarter] = final_index[quarter + span];
           final_key[quarter]   = final_key[quarter + span];

@@ -298,7 +298,12 @@ module csi_result_tx (
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && pending[send_bank]) begin
+    if (rst) begin
+      subband <= '0;
+      layers  <= '0;
+      layer   <= '0;
+      beat    <= '0;
+    end else if (state == IDLE && pending[send_bank]) begin
       subband <= pending_subband[send_bank];
       layers  <= pending_layers[send_bank];
       layer   <= '0;
