@@ -103,7 +103,13 @@ module csi_ring_node (
 
   always_ff @(posedge clk) begin
     if (live && data_byte && data_index < 4'd4) begin
-      buffer[8*data_index[1:0] +: 8] <= ring_in_data;
+      // Byte lanes are written at constant offsets, because Verilator simulates the netlist that Yosys
+      // writes for a variable part-select on the left wrongly.
+      for (int b = 0; b < 4; b++) begin
+        if (data_index[1:0] == 2'(b)) begin
+          buffer[8*b +: 8] <= ring_in_data;
+        end
+      end
     end else if (reg_we) begin
       buffer <= {8'd0, buffer[31:8]};
     end

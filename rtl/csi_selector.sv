@@ -868,8 +868,14 @@ module csi_selector #(
       logic [6:0] word;
       word = entry_word(chosen, 5'(tag_group[READ_TAG] * LANES + l));
       if (tag_valid[READ_TAG] && tag_lanes[READ_TAG][l]) begin
-        gram_req_next[word[6:5]]            = 1'b1;
-        gram_addr_next[8 * word[6:5] +: 8] = {subband, word[4:0]};
+        gram_req_next[word[6:5]] = 1'b1;
+        // The address byte is written at a constant offset, because Verilator simulates the netlist
+        // that Yosys writes for a variable part-select on the left wrongly.
+        for (int b = 0; b < 4; b++) begin
+          if (word[6:5] == 2'(b)) begin
+            gram_addr_next[8 * b +: 8] = {subband, word[4:0]};
+          end
+        end
       end
     end
     for (int l = 0; l < LANES; l++) begin
