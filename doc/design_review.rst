@@ -62,7 +62,7 @@ Ordinary operation
      - The read-port and ingest wait rules could deadlock when both start on one vector in one cycle.
      - minor
      - The macro grant decides, with the read port first.
-     - ``read_commit``
+     - ``readmeet``
    * - minor
      - The result stream and the selector share the factor-store read ports.
      - minor
@@ -87,7 +87,7 @@ Limits, errors and mode changes
      - serious
      - Four-phase transfers of the whole bank. Each side forces a transfer when it leaves reset, and the ring answers
        the core's first status with its configuration.
-     - ``resets``
+     - ``reset``
    * - L2
      - Ingest written beat by beat leaves a half-written vector when a vector breaks.
      - serious
@@ -99,19 +99,19 @@ Limits, errors and mode changes
      - serious
      - An eligible flag per candidate (mask, nonzero norm, not selected, residual above twice the noise). Argmax
        returns none when nothing is eligible, and the downdate saturates at zero.
-     - ``users``
+     - ``select``
    * - L4
      - With synchronous resets the ready outputs still read 1 on the first edge after the reset pin falls.
      - serious
      - Both edges of each reset are synchronized. The handshake flops are cleared one cycle before the domain's
        synchronous reset (see S3).
-     - ``resets``
+     - ``reset``
    * - L5
      - The ring node cannot find a frame boundary after its reset.
      - serious
      - Frames are runs of valid bytes with their length in the header. After reset the node parses nothing until
        ``ring_in_valid`` has been low, and it drops a frame of the wrong length.
-     - ``ring``, ``resets``
+     - ``ring``, ``reset``
    * - minor
      - A flop behind a clock gate with a low enable never sees its synchronous reset.
      - minor
@@ -131,7 +131,7 @@ Limits, errors and mode changes
      - A core reset cuts a read response or a result frame.
      - minor
      - The interface specification says what the consumer sees.
-     - ``resets``
+     - ``reset``
 
 Budgets
 -------
@@ -202,26 +202,26 @@ Second reading
      - serious
      - While the ingest waits for the macros, ``rd_req_ready`` drops after the current read. The ingest waits for at
        most one read, and a request at most 2 cycles.
-     - ``read_commit``
+     - ``readmeet``
    * - S2
      - A subband with zero layers sends nothing, so the consumer cannot tell an empty result from a late one or keep
        count of subbands.
      - serious
      - Every subband ends with a summary beat carrying its number, its layer count and ``res_last``.
-     - ``users``
+     - ``select``
    * - S3
      - A reset asserted asynchronously reaches the ready outputs inside the consumer's setup window.
      - serious
      - The reset assertion is synchronized too. The ready and valid flops are cleared one cycle before the internal
        reset, and the minimum reset length allows for it.
-     - ``resets``
+     - ``reset``
    * - S4
      - A ring reset alone can load default or mixed configuration into the running core, depending on history.
      - serious
      - The held banks have no reset and a transfer starts only once the last acknowledge is low, so a ring reset
        never changes a bank that the core may copy. The core keeps its configuration until the ring's post-reset
        transfer.
-     - ``resets``
+     - ``reset``
    * - S5
      - With six lanes the operand structure can feed only four.
      - serious

@@ -1,0 +1,225 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+include flow/asap7.mk
+-include flow/ci.mk
+
+LANE := csi_mac_lane
+TOP := whistler_csi
+BUILD := build/flow
+LANE_DIR := $(BUILD)/$(LANE)
+TOP_DIR := $(BUILD)/$(TOP)
+LIB_DIR := $(BUILD)/lib
+THREADS := 8
+
+LANE_RTL := rtl/$(LANE).sv
+TOP_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))')
+LANE_SDC ?= constraints/$(LANE).func.sdc
+TOP_SDC ?= constraints/$(TOP).func.sdc
+
+STAMP := $(PYTHON_EXE) flow/stamp.py
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+ODB_PYTHON := openroad -no_init -exit -threads $(THREADS) -python
+TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V)
+
+# Kit views are unpacked once, outside the repository, for the tools that
+# do not read compressed Liberty.
+unpacked = $(patsubst %.gz,%,$(addprefix $(LIB_DIR)/,$(notdir $(1))))
+SS_LIB_FILES := $(call unpacked,$(SS_LIBS))
+FF_LIB_FILES := $(call unpacked,$(FF_LIBS))
+TT_LIB_FILES := $(call unpacked,$(TT_LIBS))
+ALL_LIB_FILES := $(SS_LIB_FILES) $(FF_LIB_FILES) $(TT_LIB_FILES)
+
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS DONT_USE THREADS
+export SS_LIBS := $(SS_LIB_FILES)
+export FF_LIBS := $(FF_LIB_FILES)
+export TT_LIBS := $(TT_LIB_FILES)
+export MAP_LIBS := $(foreach lib,$(SS_LIB_FILES),$(if $(findstring _LVT_,$(lib)),$(lib)))
+export SS_SEQ_LIB := $(LIB_DIR)/$(notdir $(SS_SEQ_LIB))
+export LCU_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+.PHONY: FORCE synth-lane place-lane route-lane views-lane synth-top gpl-top place-top route-top final-top signoff
+FORCE:
+
+# LANE SYNTHESIS
+synth-lane: $(LANE_DIR)/1_synth.v
+
+$(LANE_DIR)/synth.sum: $(ALL_LIB_FILES) FORCE
+	@$(STAMP) $@ $(LANE_RTL) flow/synth.tcl flow/abc.script flow/asap7.mk flow/settings/$(LANE).tcl#SYNTHESIS -- "$(TOOLS)"
+
+$(LANE_DIR)/1_synth.v: $(LANE_DIR)/synth.sum
+	DESIGN=$(LANE) RTL_FILES="$(LANE_RTL)" BLACKBOXES="" SETTINGS=flow/settings/$(LANE).tcl \
+	  OUT_DIR=$(LANE_DIR) REPORT_DIR=$(LANE_DIR)/reports \
+	  flow/run.sh $(LANE_DIR)/logs/1_synth.log yosys -c flow/synth.tcl
+
+# LANE FLOORPLAN
+LANE_ENV := DESIGN=$(LANE) LEVEL_DIR=$(LANE_DIR) SETTINGS=flow/settings/$(LANE).tcl SDC=$(LANE_SDC) \
+  BLOCK_LEFS= BLOCK_SS_LIBS= BLOCK_FF_LIBS= SCAN_CHAINS=1
+LANE_SCRIPTS := flow/open.tcl flow/asap7.mk
+
+$(LANE_DIR)/floorplan.sum: $(LANE_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/scan.py flow/pins.py flow/lane_floorplan.tcl flow/lane_pdn.tcl \
+	  flow/settings/$(LANE).pins flow/settings/$(LANE).tcl#FLOORPLAN -- "$(TOOLS)" "$(LANE_ENV)"
+
+$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/floorplan.sum
+	$(LANE_ENV) flow/run.sh $(LANE_DIR)/logs/2_1_scan.log $(ODB_PYTHON) flow/scan.py swap $(LANE_DIR)/1_synth.v $(LANE_DIR)/2_1_scan.odb
+	$(LANE_ENV) INPUT=$(LANE_DIR)/2_1_scan.odb flow/run.sh $(LANE_DIR)/logs/2_2_core.log $(OPENROAD) flow/lane_floorplan.tcl
+	$(LANE_ENV) flow/run.sh $(LANE_DIR)/logs/2_3_pins.log $(ODB_PYTHON) flow/pins.py $(LANE_DIR)/2_2_core.odb flow/settings/$(LANE).pins $(LANE_DIR)/2_3_pins.odb
+	$(LANE_ENV) INPUT=$(LANE_DIR)/2_3_pins.odb flow/run.sh $(LANE_DIR)/logs/2_4_pdn.log $(OPENROAD) flow/lane_pdn.tcl
+
+# LANE PLACEMENT
+place-lane: $(LANE_DIR)/3_place.odb
+
+$(LANE_DIR)/place.sum: $(LANE_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/gpl.tcl flow/scan.py flow/place.tcl flow/report.tcl \
+	  flow/settings/$(LANE).tcl#PLACEMENT -- "$(TOOLS)" "$(LANE_ENV)"
+
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/place.sum
+	$(LANE_ENV) INPUT=$(LANE_DIR)/2_floorplan.odb flow/run.sh $(LANE_DIR)/logs/3_1_gpl.log $(OPENROAD) flow/gpl.tcl
+	$(LANE_ENV) flow/run.sh $(LANE_DIR)/logs/3_2_stitch.log $(ODB_PYTHON) flow/scan.py stitch $(LANE_DIR)/3_1_gpl.odb $(LANE_DIR)/3_gpl.odb
+	$(LANE_ENV) INPUT=$(LANE_DIR)/3_gpl.odb flow/run.sh $(LANE_DIR)/logs/3_3_place.log $(OPENROAD) flow/place.tcl
+
+# LANE CLOCK TREE AND ROUTING
+route-lane: $(LANE_DIR)/5_route.odb
+
+$(LANE_DIR)/cts.sum: $(LANE_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/cts.tcl flow/report.tcl \
+	  flow/settings/$(LANE).tcl#PLACEMENT flow/settings/$(LANE).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(LANE_ENV)"
+
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.sum
+	$(LANE_ENV) INPUT=$(LANE_DIR)/3_place.odb flow/run.sh $(LANE_DIR)/logs/4_cts.log $(OPENROAD) flow/cts.tcl
+
+$(LANE_DIR)/route.sum: $(LANE_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/route.tcl flow/report.tcl \
+	  flow/settings/$(LANE).tcl#PLACEMENT flow/settings/$(LANE).tcl#ROUTING -- "$(TOOLS)" "$(LANE_ENV)"
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.sum
+	$(LANE_ENV) CLOCK_TREE_BUILT=1 INPUT=$(LANE_DIR)/4_cts.odb flow/run.sh $(LANE_DIR)/logs/5_route.log $(OPENROAD) flow/route.tcl
+
+# LANE VIEWS
+LANE_VIEWS := $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds $(LANE_DIR)/$(LANE).lef \
+  $(foreach corner,SS FF TT,$(LANE_DIR)/$(LANE)_$(corner).lib)
+views-lane: $(LANE_VIEWS)
+
+$(LANE_DIR)/final.sum: $(LANE_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/final.tcl flow/views.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(LANE_ENV)"
+
+$(LANE_VIEWS) &: $(LANE_DIR)/final.sum
+	$(LANE_ENV) CLOCK_TREE_BUILT=1 INPUT=$(LANE_DIR)/5_route.odb flow/run.sh $(LANE_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
+	$(LANE_ENV) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
+	  flow/run.sh $(LANE_DIR)/logs/6_gds.log $(PYTHON_EXE) flow/gds.py $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.gds
+	for corner in SS FF TT; do \
+	  $(LANE_ENV) VIEW_CORNER=$$corner flow/run.sh $(LANE_DIR)/logs/6_views_$$corner.log $(OPENROAD) flow/views.tcl; \
+	done
+
+# TOP SYNTHESIS
+synth-top: $(TOP_DIR)/1_synth.v
+
+$(TOP_DIR)/synth.sum: $(ALL_LIB_FILES) FORCE
+	@$(STAMP) $@ $(TOP_RTL) flow/synth.tcl flow/abc.script flow/asap7.mk flow/settings/$(TOP).tcl#SYNTHESIS -- "$(TOOLS)"
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sum
+	DESIGN=$(TOP) RTL_FILES="$(TOP_RTL)" BLACKBOXES="$(LANE)" SETTINGS=flow/settings/$(TOP).tcl \
+	  OUT_DIR=$(TOP_DIR) REPORT_DIR=$(TOP_DIR)/reports \
+	  flow/run.sh $(TOP_DIR)/logs/1_synth.log yosys -c flow/synth.tcl
+
+# TOP FLOORPLAN
+BLOCK_VIEWS := $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE)_SS.lib $(LANE_DIR)/$(LANE)_FF.lib
+TOP_ENV := DESIGN=$(TOP) LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/settings/$(TOP).tcl SDC=$(TOP_SDC) \
+  BLOCK_LEFS=$(LANE_DIR)/$(LANE).lef BLOCK_SS_LIBS=$(LANE_DIR)/$(LANE)_SS.lib BLOCK_FF_LIBS=$(LANE_DIR)/$(LANE)_FF.lib \
+  SCAN_CHAINS=16 SCAN_MAIN_CLOCK=core_clk BLOCK_SCAN_FLOPS=$$(grep -c SDFH $(LANE_DIR)/6_final.v) \
+  SCAN_FIRST_STAGES='*stage1*'
+TOP_SCRIPTS := flow/open.tcl flow/asap7.mk $(BLOCK_VIEWS)
+
+$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/1_synth.v $(BLOCK_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/scan.py flow/pins.py flow/macros.py flow/top_floorplan.tcl \
+	  flow/top_pdn.tcl flow/settings/$(TOP).pins flow/settings/$(TOP).tcl#FLOORPLAN -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sum
+	$(TOP_ENV) flow/run.sh $(TOP_DIR)/logs/2_1_scan.log $(ODB_PYTHON) flow/scan.py swap $(TOP_DIR)/1_synth.v $(TOP_DIR)/2_1_scan.odb
+	$(TOP_ENV) INPUT=$(TOP_DIR)/2_1_scan.odb flow/run.sh $(TOP_DIR)/logs/2_2_core.log $(OPENROAD) flow/top_floorplan.tcl
+	$(TOP_ENV) flow/run.sh $(TOP_DIR)/logs/2_3_macros.log $(ODB_PYTHON) flow/macros.py $(TOP_DIR)/2_2_core.odb flow/settings/$(TOP).tcl $(TOP_DIR)/2_3_macros.odb
+	$(TOP_ENV) flow/run.sh $(TOP_DIR)/logs/2_4_pins.log $(ODB_PYTHON) flow/pins.py $(TOP_DIR)/2_3_macros.odb flow/settings/$(TOP).pins $(TOP_DIR)/2_4_pins.odb
+	$(TOP_ENV) INPUT=$(TOP_DIR)/2_4_pins.odb flow/run.sh $(TOP_DIR)/logs/2_5_pdn.log $(OPENROAD) flow/top_pdn.tcl
+
+# TOP PLACEMENT
+gpl-top: $(TOP_DIR)/3_gpl.odb
+place-top: $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/gpl.sum: $(TOP_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/gpl.tcl flow/scan.py flow/settings/$(TOP).tcl#PLACEMENT -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/3_gpl.odb: $(TOP_DIR)/gpl.sum
+	$(TOP_ENV) INPUT=$(TOP_DIR)/2_floorplan.odb flow/run.sh $(TOP_DIR)/logs/3_1_gpl.log $(OPENROAD) flow/gpl.tcl
+	$(TOP_ENV) flow/run.sh $(TOP_DIR)/logs/3_2_stitch.log $(ODB_PYTHON) flow/scan.py stitch $(TOP_DIR)/3_1_gpl.odb $(TOP_DIR)/3_gpl.odb
+
+$(TOP_DIR)/place.sum: $(TOP_DIR)/3_gpl.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/place.tcl flow/report.tcl flow/settings/$(TOP).tcl#PLACEMENT -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
+	$(TOP_ENV) INPUT=$(TOP_DIR)/3_gpl.odb flow/run.sh $(TOP_DIR)/logs/3_3_place.log $(OPENROAD) flow/place.tcl
+
+# TOP CLOCK TREE AND ROUTING
+route-top: $(TOP_DIR)/5_route.odb
+
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/cts.tcl flow/report.tcl \
+	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
+	$(TOP_ENV) INPUT=$(TOP_DIR)/3_place.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/cts.tcl
+
+$(TOP_DIR)/route.sum: $(TOP_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/route.tcl flow/report.tcl \
+	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
+	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/4_cts.odb flow/run.sh $(TOP_DIR)/logs/5_route.log $(OPENROAD) flow/route.tcl
+
+# TOP FINAL
+TOP_FINAL := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+final-top: $(TOP_FINAL)
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/5_route.odb $(LANE_DIR)/6_final.gds FORCE
+	@$(STAMP) $@ $^ $(TOP_SDC) $(TOP_SCRIPTS) flow/final.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(TOP_ENV)" "$(LANE_ENV)"
+
+$(TOP_FINAL) &: $(TOP_DIR)/final.sum
+	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_route.odb flow/run.sh $(TOP_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
+	$(TOP_ENV) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" BLOCK_GDS=$(LANE_DIR)/6_final.gds \
+	  flow/run.sh $(TOP_DIR)/logs/6_gds.log $(PYTHON_EXE) flow/gds.py $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds
+
+# PICTURES
+%.png: %.odb
+	$(ODB_PYTHON) flow/picture_boxes.py $< $*.boxes > /dev/null
+	$(PYTHON_EXE) flow/picture.py $*.boxes $@
+
+# SIGNOFF
+# Every level is rebuilt from its sources, the lane first, since the top
+# reads its views.
+signoff: views-lane final-top
+	signoff run signoff/$(LANE).toml
+	signoff run signoff/$(TOP).toml
+
+# REPORTS
+# A saved database is reported again, for example make report-top STAGE=3_place.
+STAGE ?= 3_place
+.PHONY: report-lane report-top
+report-lane:
+	$(LANE_ENV) INPUT=$(LANE_DIR)/$(STAGE).odb STAGE=$(STAGE) flow/run.sh $(LANE_DIR)/logs/report_$(STAGE).log \
+	  $(OPENROAD) flow/reopen.tcl
+
+report-top:
+	$(TOP_ENV) INPUT=$(TOP_DIR)/$(STAGE).odb STAGE=$(STAGE) flow/run.sh $(TOP_DIR)/logs/report_$(STAGE).log \
+	  $(OPENROAD) flow/reopen.tcl

@@ -1,0 +1,111 @@
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^set\s+(\w+)\s+([-0-9.]+)\s*$", line)
+        if match:
+            settings[match.group(1)] = float(match.group(2))
+    return settings
+
+
+def find(block, master, pattern):
+    found = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != master:
+            continue
+        match = re.search(pattern, inst.getName().replace("\\", ""))
+        if match:
+            found[int(match.group(1)) if match.groups() else 0] = inst
+    if not found:
+        sys.exit(f"macros: no {master} matches {pattern}")
+    return [found[k] for k in sorted(found)]
+
+
+def main():
+    source, settings_file, target = sys.argv[1:4]
+    setting = read_settings(settings_file)
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(source)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+
+    def um(value):
+        return int(round(value * dbu))
+
+    # Macro origins go on the placement grid, so rows and tracks line up beside them.
+    site_width = block.getRows()[0].getSite().getWidth()
+    row_height = block.getRows()[0].getSite().getHeight()
+
+    def on_grid(x, y):
+        x = core.xMin() + round((x - core.xMin()) / site_width) * site_width
+        y = core.yMin() + round((y - core.yMin()) / (2 * row_height)) * 2 * row_height
+        return x, y
+
+    def place(inst, x, y, orient):
+        x, y = on_grid(x, y)
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("FIRM")
+        box = inst.getBBox()
+        print(f"macros: {inst.getName()} {orient} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
+        return box
+
+    # SRAM ROW
+    # West to east the channel macros, then the Gram macros, in pairs whose
+    # pins face a shared channel. A macro's pins are on its west edge, so the
+    # west macro of each pair is mirrored.
+    row = find(block, "fakeram_256x128", r"u_chan\[(\d+)\]") + \
+        find(block, "fakeram_256x128", r"gram\[(\d+)\]")
+    channel = um(setting["sram_channel"])
+    width = row[0].getMaster().getWidth()
+    row_width = len(row) * width + len(row) // 2 * channel
+    x = core.xMin() + (core.dx() - row_width) // 2
+    boxes = []
+    for index, inst in enumerate(row):
+        west_of_pair = index % 2 == 0
+        boxes.append(place(inst, x, core.yMin(), "MY" if west_of_pair else "R0"))
+        x = boxes[-1].xMax() + (channel if west_of_pair else 0)
+    row_top = max(box.yMax() for box in boxes)
+
+    # LANES
+    # The lanes stand side by side above the point where the west and east
+    # halves of the channel macros meet, since both operand halves end there.
+    lanes = find(block, "csi_mac_lane", r"u_lane\[(\d+)\]")
+    middle = (boxes[3].xMax() + boxes[4].xMin()) // 2
+    lane_width = lanes[0].getMaster().getWidth()
+    lane_gap = um(setting["lane_gap"])
+    span = len(lanes) * lane_width + (len(lanes) - 1) * lane_gap
+    x = middle - span // 2
+    lane_y = row_top + um(setting["lane_row_gap"])
+    for inst in lanes:
+        box = place(inst, x, lane_y, "R0")
+        x = box.xMax() + lane_gap
+    lanes_east = box.xMax()
+
+    # FACTOR AND NORM MACROS
+    # They stand in one row above the Gram macros, pins west, flush with the
+    # core's east edge so that no short rows are left beside them.
+    small = find(block, "fakeregfile_128x64", r"u_factor\[(\d+)\]") + \
+        find(block, "fakeram7_256x32", r"u_norm\.")
+    gap = um(setting["small_macro_gap"])
+    x = core.xMax()
+    y = row_top + um(setting["small_macro_row_gap"])
+    for inst in reversed(small):
+        x -= inst.getMaster().getWidth()
+        box = place(inst, x, y, "R0")
+        x = box.xMin() - gap
+    if box.xMin() < lanes_east + gap:
+        sys.exit("macros: the factor and norm macros overlap the lanes")
+
+    odb.write_db(tech.getDB(), target)
+
+
+main()

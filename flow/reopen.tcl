@@ -1,0 +1,4 @@
+source flow/open.tcl
+estimate_parasitics -placement
+set report_stage $::env(STAGE)
+source flow/report.tcl
