@@ -223,3 +223,8 @@ report-lane:
 report-top:
 	$(TOP_ENV) INPUT=$(TOP_DIR)/$(STAGE).odb STAGE=$(STAGE) flow/run.sh $(TOP_DIR)/logs/report_$(STAGE).log \
 	  $(OPENROAD) flow/reopen.tcl
+
+# MODEL
+.PHONY: accuracy
+accuracy:
+	python3 model/accuracy.py

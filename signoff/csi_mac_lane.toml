@@ -31,6 +31,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
+# The lane's own bench checks its outputs in every cycle, which the top's bench can't see while a lane idles.
+[[extra_bench]]
+top = "csi_mac_lane_tb"
+files = ["tb/csi_mac_lane_tb.sv"]
+plusargs = ["+test=random", "+test=dense", "+test=sparse", "+test=fullscale"]
+
 # The bench's macros, simulated by the team's own models.
 [[macro]]
 name = "fakeram_256x128"

@@ -259,6 +259,15 @@ module whistler_csi_tb;
   longint row_edges[$];
   bit select_armed = 1'b0;
   bit select_timing = 1'b0;
+  // A selection can also be timed against itself: the intervals that end at the summaries in equal_mask must all
+  // be equal, which holds when those subbands carry the same candidates moved by a multiple of 4 users.
+  bit equal_armed = 1'b0;
+  bit equal_timing = 1'b0;
+  logic [7:0] equal_mask = '0;
+  longint equal_last_edge = 0;
+  longint equal_reference = -1;
+  int equal_reference_summary = 0;
+  int equal_summaries = 0;
   longint select_last_edge = 0;
   longint select_worst = 0;
   int select_summaries = 0;
@@ -307,6 +316,7 @@ module whistler_csi_tb;
     result_queue.delete();
     res_held = 1'b0;
     select_timing = 1'b0;
+    equal_timing = 1'b0;
   endtask
 
   // READ RESPONSE CHECK
@@ -425,6 +435,24 @@ module whistler_csi_tb;
         select_timing = 1'b0;
       end
     end
+    if (last && equal_timing) begin
+      if (equal_mask[equal_summaries]) begin
+        $display("equal interval %0d: %0d cycles", equal_summaries, edge_index - equal_last_edge);
+        if (equal_reference < 0) begin
+          equal_reference = edge_index - equal_last_edge;
+          equal_reference_summary = equal_summaries;
+        end else if (edge_index - equal_last_edge != equal_reference) begin
+          mismatch("res_last", $sformatf("summary %0d %0d cycles after the one before, as summary %0d", equal_summaries,
+                   equal_reference, equal_reference_summary), $sformatf("%0d cycles", edge_index - equal_last_edge),
+                   expected[144:129]);
+        end
+      end
+      equal_last_edge = edge_index;
+      equal_summaries++;
+      if (equal_summaries == 8) begin
+        equal_timing = 1'b0;
+      end
+    end
   endtask
 
   // CORE DOMAIN
@@ -508,6 +536,13 @@ module whistler_csi_tb;
           if (rows_on) begin
             row_edges.push_back(e);
           end
+        end
+        if (beat.select && equal_armed) begin
+          equal_armed = 1'b0;
+          equal_timing = 1'b1;
+          equal_last_edge = e;
+          equal_reference = -1;
+          equal_summaries = 0;
         end
         if (beat.select && select_armed) begin
           select_armed = 1'b0;
@@ -961,7 +996,12 @@ module whistler_csi_tb;
               rows_on = 1'b0;
               print_row_figure();
             end
-            default: select_armed = 1'b1;
+            2: select_armed = 1'b1;
+            3: begin
+              equal_armed = 1'b1;
+              equal_mask = b[7:0];
+            end
+            default: give_up($sformatf("an unknown measurement %0d", a));
           endcase
         end
         OP_MARK: begin
@@ -977,6 +1017,9 @@ module whistler_csi_tb;
           end
           if (select_armed || select_timing) begin
             mismatch("res_last", "8 timed summary beats", $sformatf("%0d", select_summaries));
+          end
+          if (equal_armed || equal_timing) begin
+            mismatch("res_last", "8 summary beats of the equally timed selection", $sformatf("%0d", equal_summaries));
           end
           finish_run();
         end

@@ -22,7 +22,7 @@ END = 0xFF
 
 (WAIT_CORE, WAIT_RING, WAIT_DRAINED, WAIT_SETTLED, WAIT_RESULTS, WAIT_READS, WAIT_QUIET, WAIT_ACCEPTED, WAIT_RESETS,
  WAIT_RECEIVED) = range(10)
-ROWS_START, ROWS_END, SELECT_ARM = range(3)
+ROWS_START, ROWS_END, SELECT_ARM, EQUAL_ARM = range(4)
 
 READ_OLD = 1 << 8
 READ_NONBLOCKING = 1 << 9
@@ -233,8 +233,8 @@ class Case:
 
     # figures and results
 
-    def measure(self, kind):
-        self.emit(header(MEASURE, kind))
+    def measure(self, kind, summaries=0):
+        self.emit(header(MEASURE, kind, summaries))
 
     def res_hold(self, cycles):
         self.emit(header(RES_HOLD, cycles))
@@ -676,6 +676,25 @@ def select():
     case.vector(3, 2, random_vector(rng, 20000.0))
     case.vector(4, 2, [(1, 0)] + [(0, 0)] * 31)
     case.vector(5, 2, [(0, 1)] * 32)
+
+    # Every part at -32768 saturates the norm, and the residual of 1.0 or more takes the reciprocal square root
+    # through its top range.
+    case.vector(6, 2, [(-32768, -32768)] * 32)
+    case.select()
+    if not any(layer["r"] >= model.ONE for layer in case.block.selections[-1][2]):
+        raise SystemExit("select: no layer of the full-scale subband has a residual of 1.0 or more")
+
+    # Subbands 4 to 7 hold the same users, moved up by 4 in subbands 4 and 6. A move by 4 keeps every Gram bank,
+    # factor macro and issue group, so the selections of subbands 5 to 7 must take equal numbers of cycles, while
+    # the empty first groups of subbands 4 and 6 must be skipped.
+    case.mark("select group timing")
+    users = [random_vector(rng, spread_rms(rng, 6000.0, 10.0)) for _ in range(6)]
+    for subband in range(4, 8):
+        first = 4 if subband % 2 == 0 else 0
+        for n, values in enumerate(users):
+            case.vector(first + n, subband, values)
+    case.wait(WAIT_SETTLED)
+    case.measure(EQUAL_ARM, 0b1110_0000)
     case.select()
     return case
 

@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is one run of the flow, with the record that explains it. Setup is at SS and hold at FF; before the clock
+tree, hold is with ideal clocks. Overflow is global placement's at its end for a placed run and global routing's
+for a routed one. Area is the core area, with the standard-cell area in parentheses. Timing rests on the SRAMs'
+typical-only views, so top-level figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - lane, first pass
+     - ``lane_first_pass.rst``
+     - views
+     - +169.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,861 (1,205)
+   * - lane, dead scan-out driver removed
+     - ``lane_first_pass.rst``
+     - views
+     - +181.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 1,839 (1,212)
+   * - top, four lanes, trial RTL
+     - ``sizing.rst``
+     - placement
+     - +35.0
+     - 0
+     - -13.0
+     - under 0.1
+     - not routed
+     - 70,650 (11,550)
+   * - top, two lanes, ``fbdd904``
+     - ``top_placement.rst``
+     - placement
+     - +29.0
+     - 0
+     - -13.5
+     - 0.099
+     - not routed
+     - 61,389 (10,281)
+   * - top, two lanes, stock clock tree
+     - ``top_placement.rst``
+     - clock tree, not finished
+     - -207
+     - -28,443
+     - -219.6
+     -
+     - not routed
+     - 61,389
+
+The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
+second lane run.
+
+Run times
+---------
+
+Times are wall-clock seconds on 8 threads, from ``build/flow/LEVEL/logs/times.txt``. Those marked (make) were taken
+from the wall time of a make run that held the stage, before the flow kept per-stage times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane
+     - top, two lanes
+   * - synthesis
+     - 15 (make)
+     - 110 (make)
+   * - floorplan (scan swap, core, macros, pins, grid)
+     - 30 (make)
+     - 150 (make)
+   * - global placement and chain stitch
+     - 35
+     - 900 (make)
+   * - repair and detailed placement
+     - 18
+     - 73
+   * - clock tree
+     - 30
+     - more than 1,500
+   * - routing (global, repair, fill, detailed)
+     - 261
+     -
+   * - extraction, netlist, GDS and three Liberty views
+     - 54
+     -
