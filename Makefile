@@ -15,6 +15,7 @@ LANE_DIR := $(BUILD)/$(LANE)
 TOP_DIR := $(BUILD)/$(TOP)
 LIB_DIR := $(BUILD)/lib
 THREADS := 8
+.DEFAULT_GOAL := place-top
 
 LANE_RTL := rtl/$(LANE).sv
 TOP_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))')

@@ -56,7 +56,7 @@ typical-only views, so top-level figures are estimates.
      - 61,389 (10,281)
    * - top, two lanes, stock clock tree
      - ``top_placement.rst``
-     - clock tree, not finished
+     - clock tree, failed (RSZ-0060)
      - -207
      - -28,443
      - -219.6
@@ -93,7 +93,7 @@ from the wall time of a make run that held the stage, before the flow kept per-s
      - 73
    * - clock tree
      - 30
-     - more than 1,500
+     - 1,500, failed
    * - routing (global, repair, fill, detailed)
      - 261
      -

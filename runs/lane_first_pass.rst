@@ -2,7 +2,7 @@ Lane, first pass to hand-off views
 ==================================
 
 ``csi_mac_lane`` was taken from synthesis through routing to its hand-off views (LEF, Liberty at SS, FF and TT, GDS)
-with ``make views-lane``. The lane maps to 10,193 cells (345 flops), against the 6,000 of the plan, so its
+with ``make views-lane``. The lane maps to 10,193 cells (345 flops), against an estimate of 6,000, so its
 footprint is 46.0 x 40.0 um of core at 65% rather than the planned 1,100 um2. The multipliers make up most of it
 (see ``synthesis_mapping.rst``).
 

@@ -34,9 +34,9 @@ Areas are Liberty cell areas at SS, before scan insertion, which adds 0.073 um2 
      - 1,168.5
      - 9,445.6
 
-Both levels are well above the plan's estimates, the lane by 1.7 times (10,193 against 6,000 cells) and the top by
-3 times (74,439 against 24,500). The top holds 11,356 flops against the plan's 8,000 for the whole design, most of
-them in the selector (about 5,800 at the trial synthesis) and the tracker (about 2,900). Even with two lanes the
+Both levels are well above the first estimates, the lane by 1.7 times (10,193 against 6,000 cells) and the top by
+3 times (74,439 against 24,500). The top holds 11,356 flops against about 8,000 estimated for the whole design, most
+of them in the selector (about 5,800 at the trial synthesis) and the tracker (about 2,900). Even with two lanes the
 total is nearly twice the 49,000 of the requirements.
 
 The top keeps 109 of the kit's clock gates from the RTL. Flop names survive synthesis, so the scan and floorplan

@@ -60,6 +60,9 @@ The path crosses about 30 cells in one cycle (a compare of 22-bit keys and the s
 result stream +604 ps, and into the lanes +301 ps. The worst hold figures are the SRAMs' write-data inputs
 (-13.5 ps at ``u_chan[3]``), whose 50 ps hold requirement the hold repair after the clock tree must meet.
 
+The early sign-off runs (``--early``) pass on the placed lane and the globally placed top, and so does the
+floorplan check of ``check_floorplan.rst`` on both.
+
 Both levels meet the goal of no worse than -62 ps at placement, so no path needed a change. The RTL would need
 one only if the tree costs the argmax more than 29 ps: a third argmax stage, or a narrower key in its first stage.
 
@@ -70,7 +73,9 @@ Open points
   The ring node and registers sit beside the selector rather than in the north-west by their pins, which their
   4.5 ns budget allows.
 - A first try of the stock clock tree on this placement split the SRAMs from the registers and did not balance the
-  gated branches: setup fell to -207 ps on a clock-gate enable and 9,140 endpoints missed hold by up to 220 ps. The
-  plan's tree (SRAM clock pins hung on the register tree, gated branches balanced) is not built yet.
+  gated branches: setup fell to -207 ps on a clock-gate enable and 9,140 endpoints missed hold by up to 220 ps,
+  most of them scan inputs. Hold repair stopped after 17,396 buffers (``RSZ-0060 Max buffer count reached``). The
+  tree of the specification's Clocks, resets and test section (SRAM clock pins hung on the register tree, gated
+  branches balanced) is not built yet.
 - ``scan_en`` is left free in the flow so that shift paths get hold repair, which leaves the scan-enable pins
   unconstrained in the flow's own reports (11,358 of them in ``check_setup``).
