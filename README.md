@@ -19,17 +19,16 @@ Figures come from the runs named in the last column, on the commit given there. 
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.25 ns | +29 ps worst slack, top at detailed placement | flow, commit fbdd904 |
-| lane setup and hold (routed, extracted) | no negative slack | +182 ps setup, +8 ps hold | lane sign-off run, before commit fbdd904 |
-| lane IR drop | 0.5% | 0.23% | lane sign-off run |
+| core clock, setup at SS | 1.25 ns | +29.0 ps worst slack, top at detailed placement; lane +196.7 ps | flow, commit fbdd904 (`runs/top_placement.rst`) |
+| lane setup and hold (routed, extracted) | no negative slack | +181.6 ps setup, +10.1 ps hold | lane flow, commit fbdd904 (`runs/lane_first_pass.rst`) |
 | row update, SRS saturated | 256 cycles (4 lanes), 512 scaled to 2 lanes | 512 cycles | bench, CI dry run on fbdd904 |
 | selection, worst subband | 2,000 cycles (4 lanes), 4,000 scaled | 2,673 cycles | bench, CI dry run on fbdd904 |
 | read latency | 4 cycles | 3 cycles | bench, CI dry run on fbdd904 |
 | selector step loop | 14 cycles | 4 cycles (assertion in the RTL) | bench |
-| cells | about 49,000 | 73,659 top at placement, 10,193 a lane | flow, commit fbdd904 |
+| cells | about 49,000 | 74,439 top without lanes at synthesis, 10,193 a lane, 94,825 in all | flow, commit fbdd904 (`runs/sizing.rst`) |
 | starting utilization | 53%, 3:2 outline | 52.9% of a 61,389 um2 core | floorplan check |
-| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20) | bench check on commit c931df2 |
-| mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20), with the lane's own bench | lane check on commit c931df2 |
+| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20) | `signoff --only mutants`, commit c931df2 |
+| mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20), with the lane's own bench | `signoff --only mutants`, commit c931df2 |
 | coverage | 90% lines and branches | passed | CI dry run on fbdd904 |
 | clock insertion, skew, hold buffers, SLVT share, IR drop of the top | 350 ps, 80 ps, 10%, 32%, 3% | not measured yet | needs the routed top |
 
@@ -53,11 +52,13 @@ Done:
 - CI through global placement of the top, with early sign-off runs on both levels and the floorplan check.
 
 Open:
-- Top level: clock tree, routing, GDS and a whole sign-off run; the project's own scripts for flat timing, scan shift,
+- Top level: clock tree (the stock tree failed, `runs/top_placement.rst`), routing, GDS and a whole sign-off run; the project's own scripts for flat timing, scan shift,
   four-state simulation, insertion and skew, hold-buffer area, SLVT share and clock-path slew.
 - Lane: the first recorded figures in `runs/signoff.csv`, and a whole sign-off run on the final lane. Its own bench
   counts as an extra bench, which a release run does not take, so a release would read the lane's mutants as 25 of 30.
-- Size: the synthesized top holds 75,209 cells against the ceiling of 75,000 counted at 4 lanes.
+- Size: the synthesized top passes the size check with 74,439 cells at 2 lanes against a ceiling of 75,000
+  (`signoff --only size`, commit d7af99e), with little margin, and the design as a whole is nearly twice the planned
+  49,000 cells.
 - RTL freeze and the final outline.
 
 ## Use
