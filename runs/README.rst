@@ -63,6 +63,15 @@ typical-only views, so top-level figures are estimates.
      -
      - not routed
      - 61,389
+   * - top, two lanes, gates and SRAMs fed from the tree
+     - ``top_clock_tree.rst``
+     - clock tree
+     - -13.7
+     - -14.5
+     - +10.7
+     -
+     - not routed
+     - 61,389 (11,634)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
@@ -93,7 +102,7 @@ from the wall time of a make run that held the stage, before the flow kept per-s
      - 73
    * - clock tree
      - 30
-     - 1,500, failed
+     - 1,500, failed (stock), 432
    * - routing (global, repair, fill, detailed)
      - 261
      -

@@ -25,6 +25,14 @@ set hold_margin 10
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_feed_buffer BUFx8_ASAP7_75t_L
+set sram_clock_lead 25.0
+set clock_feed_tolerance 8.0
+set clock_feed_offset 25.0      ;# first guess of the feed buffer's delay, ps
+set clock_wire_delay 0.0017     ;# Elmore delay of M5 clock wire, ps/um2
+set clock_wire_penalty 0.1      ;# ps per um of feed wire
+set clock_hold_margin 15
+set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
 # ROUTING
 # Each threshold voltage has its own implant, so every gap takes the fill of
