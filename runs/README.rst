@@ -76,6 +76,9 @@ typical-only views, so top-level figures are estimates.
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
 
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote, which the check ``record`` compares
+against. Its first whole run on the lane is ``lane_signoff.rst``.
+
 Run times
 ---------
 

@@ -9,8 +9,8 @@ as one top level, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane,
 
 ![Placed top level](runs/whistler_csi_place.png)
 
-The design is **not signed off**. Both levels are placed, the lane is routed to GDS, and the open items are listed
-below and in `signoff/pending`.
+The design is **not signed off**. The hardened lane gives SIGNOFF PASS (`runs/lane_signoff.rst`). The top is placed
+and has a first clock tree, and the open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -20,7 +20,8 @@ Figures come from the runs named in the last column, on the commit given there. 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, setup at SS | 1.25 ns | +29.0 ps worst slack, top at detailed placement; lane +196.7 ps | flow, commit fbdd904 (`runs/top_placement.rst`) |
-| lane setup and hold (routed, extracted) | no negative slack | +181.6 ps setup, +10.1 ps hold | lane flow, commit fbdd904 (`runs/lane_first_pass.rst`) |
+| lane, whole sign-off run | SIGNOFF PASS | PASS: setup +181.6 ps (SS), hold +7.8 ps (FF), IR drop 0.23% against 0.5%, skew 9.5 ps | `signoff`, configuration of fad9a4a (`runs/lane_signoff.rst`) |
+| top clock tree | 350 ps insertion, 80 ps skew, no negative slack | -13.7 ps setup at SS, +10.7 ps hold at FF, insertion up to 544 ps, skew about 245 ps | flow, commit fad9a4a (`runs/top_clock_tree.rst`) |
 | row update, SRS saturated | 256 cycles (4 lanes), 512 scaled to 2 lanes | 512 cycles | bench, CI dry run on fbdd904 |
 | selection, worst subband | 2,000 cycles (4 lanes), 4,000 scaled | 2,673 cycles | bench, CI dry run on fbdd904 |
 | read latency | 4 cycles | 3 cycles | bench, CI dry run on fbdd904 |
@@ -48,14 +49,15 @@ Done:
   (`tests/`), passing on the RTL and on the RTL as Yosys reads it, with coverage and mutants.
 - Constraints by mode for both levels (`constraints/`) and the sign-off configurations (`signoff/`).
 - The flow (`Makefile`, `flow/`): synthesis, scan, floorplan, pins, power grid and placement of both levels, and the
-  lane through clock tree, routing, GDS, LEF and one Liberty view per corner.
+  lane through clock tree, routing, GDS, LEF and one Liberty view per corner, signed off.
 - CI through global placement of the top, with early sign-off runs on both levels and the floorplan check.
 
 Open:
-- Top level: clock tree (the stock tree failed, `runs/top_placement.rst`), routing, GDS and a whole sign-off run; the project's own scripts for flat timing, scan shift,
+- Top level: a clock tree that meets the plan (the first one misses setup by 13.7 ps and skew by far,
+  `runs/top_clock_tree.rst`), routing, GDS and a whole sign-off run; the project's own scripts for flat timing, scan shift,
   four-state simulation, insertion and skew, hold-buffer area, SLVT share and clock-path slew.
-- Lane: the first recorded figures in `runs/signoff.csv`, and a whole sign-off run on the final lane. Its own bench
-  counts as an extra bench, which a release run does not take, so a release would read the lane's mutants as 25 of 30.
+- Lane: its own bench counts as an extra bench, which a release run does not take, so a release would read the
+  lane's mutants as 25 of 30 against 26.
 - Size: the synthesized top passes the size check with 74,439 cells at 2 lanes against a ceiling of 75,000
   (`signoff --only size`, commit d7af99e), with little margin, and the design as a whole is nearly twice the planned
   49,000 cells.
