@@ -176,11 +176,11 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 route-top: $(TOP_DIR)/5_route.odb
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/cts.tcl flow/report.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_cts.tcl flow/report.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(TOP_ENV)"
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
-	$(TOP_ENV) INPUT=$(TOP_DIR)/3_place.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/cts.tcl
+	$(TOP_ENV) INPUT=$(TOP_DIR)/3_place.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/top_cts.tcl
 
 $(TOP_DIR)/route.sum: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/route.tcl flow/report.tcl \

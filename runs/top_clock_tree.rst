@@ -31,7 +31,7 @@ on the same shallow tree were also clocked well ahead of their flops.
 Change
 ------
 
-``flow/cts.tcl`` now does the following:
+``flow/top_cts.tcl``, the top's own clock-tree stage (the lane keeps ``flow/cts.tcl``), does the following:
 
 - The SRAM and lane clock pins are taken off the clock nets before the tree is built.
 - The tree is built with ``-no_insertion_delay``, so the clock gates become sinks of the register tree
