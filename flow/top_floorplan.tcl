@@ -2,7 +2,7 @@ source flow/open.tcl
 
 # CORE
 # Starting utilization counts the top's cells, the SRAMs and the lanes' whole
-# footprints. The core is a 3:2 rectangle on whole row pairs and sites.
+# footprints. The core stands on whole row pairs and sites.
 set block [ord::get_db_block]
 set used_area 0.0
 foreach inst [$block getInsts] {
@@ -12,7 +12,12 @@ foreach inst [$block getInsts] {
 set core_area [expr {$used_area / $core_utilization}]
 set row_pair 0.54
 set site 0.054
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site) * $site}]
+
+# The die, margins included, is the 3:2 rectangle. Its height solves
+# (aspect h - 2m)(h - 2m) = core area.
+set sum [expr {2 * $core_margin * ($core_aspect + 1)}]
+set die_guess [expr {($sum + sqrt($sum * $sum - 4 * $core_aspect * (4 * $core_margin * $core_margin - $core_area))) / (2 * $core_aspect)}]
+set core_width [expr {ceil(($core_aspect * $die_guess - 2 * $core_margin) / $site) * $site}]
 set core_height [expr {ceil($core_area / $core_width / $row_pair) * $row_pair}]
 puts "floorplan: used [format %.1f $used_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
 

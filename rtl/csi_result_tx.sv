@@ -224,7 +224,8 @@ module csi_result_tx (
         IDLE: begin
           if (pending[send_bank]) begin
             state     <= SEND;
-            kind      <= (pending_layers[send_bank] == 5'd0) ? SUMMARY : HEADER;
+            if (pending_layers[send_bank] == 5'd0) kind <= SUMMARY;
+            else kind <= HEADER;
             res_valid <= 1'b1;
             res_last  <= pending_layers[send_bank] == 5'd0;
           end
@@ -237,7 +238,8 @@ module csi_result_tx (
               state     <= IDLE;
               send_bank <= ~send_bank;
             end else if (kind == FACTOR && last_beat) begin
-              kind      <= last_layer ? SUMMARY : HEADER;
+              if (last_layer) kind <= SUMMARY;
+              else kind <= HEADER;
               res_valid <= 1'b1;
               res_last  <= last_layer;
             end else begin

@@ -177,31 +177,36 @@ module csi_selector #(
         end
         INIT: begin
           if (init_drain) begin
-            state <= (limit == 5'd0) ? FINISH : SEARCH;
+            if (limit == 5'd0) state <= FINISH;
+            else state <= SEARCH;
           end
         end
         SEARCH: begin
           if (argmax_valid) begin
-            state        <= argmax_found ? DECIDE : FINISH;
+            if (argmax_found) state <= DECIDE;
+            else state <= FINISH;
             decide_phase <= 1'b0;
           end
         end
         DECIDE: begin
           decide_phase <= 1'b1;
           if (decide_phase) begin
-            state <= decide_pass ? RUN : FINISH;
+            if (decide_pass) state <= RUN;
+            else state <= FINISH;
           end
         end
         RUN: begin
           if (step_drain) begin
             step  <= step + 5'd1;
-            state <= more_steps ? SEARCH : FINISH;
+            if (more_steps) state <= SEARCH;
+            else state <= FINISH;
           end
         end
         FINISH: begin
           if (!sequencers_busy) begin
             subband <= subband + 3'd1;
-            state   <= (subband == 3'd7) ? IDLE : WAIT_BANK;
+            if (subband == 3'd7) state <= IDLE;
+            else state <= WAIT_BANK;
           end
         end
         default: begin
