@@ -175,12 +175,19 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 # TOP CLOCK TREE AND ROUTING
 route-top: $(TOP_DIR)/5_route.odb
 
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_cts.tcl flow/report.tcl \
+$(TOP_DIR)/tree.sum: $(TOP_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_tree.tcl flow/clock_procs.tcl \
+	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/tree.sum
+	$(TOP_ENV) INPUT=$(TOP_DIR)/3_place.odb flow/run.sh $(TOP_DIR)/logs/4_1_tree.log $(OPENROAD) flow/top_tree.tcl
+
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/4_1_tree.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_cts.tcl flow/clock_procs.tcl flow/report.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(TOP_ENV)"
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
-	$(TOP_ENV) INPUT=$(TOP_DIR)/3_place.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/top_cts.tcl
+	$(TOP_ENV) INPUT=$(TOP_DIR)/4_1_tree.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/top_cts.tcl
 
 $(TOP_DIR)/route.sum: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/route.tcl flow/report.tcl \
@@ -208,10 +215,43 @@ $(TOP_FINAL) &: $(TOP_DIR)/final.sum
 
 # SIGNOFF
 # Every level is rebuilt from its sources, the lane first, since the top
-# reads its views.
+# reads its views. The project's own checks run even when a sign-off run
+# fails, and make fails if any of them did.
 signoff: views-lane final-top
-	signoff run signoff/$(LANE).toml
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(LANE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# What the sign-off command does not measure, read from each level's final
+# netlist, parasitics and database.
+CHECK_DIR := build/checks
+.PHONY: checks check-timing check-layout check-scan check-xprop selftest
+
+checks: check-timing check-layout check-scan check-xprop
+
+check-timing: $(TOP_FINAL) $(LANE_VIEWS) $(ALL_LIB_FILES)
+	$(PYTHON_EXE) scripts/flat_timing.py --out $(CHECK_DIR)/timing
+
+check-layout: $(TOP_FINAL) $(LANE_VIEWS)
+	openroad -no_init -python -exit scripts/check_layout.py $(LANE_DIR)/6_final.odb $(CHECK_DIR)/layout_$(LANE)
+	openroad -no_init -python -exit scripts/check_layout.py $(TOP_DIR)/6_final.odb $(CHECK_DIR)/layout_$(TOP)
+
+check-scan: $(TOP_FINAL) $(LANE_VIEWS) $(TT_LIB_FILES)
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(TOP_DIR)/6_final.v --lane-netlist $(LANE_DIR)/6_final.v \
+	  --stitch-log $(TOP_DIR)/logs/3_2_stitch.log --out $(CHECK_DIR)/scan_$(TOP)
+
+check-xprop:
+	$(PYTHON_EXE) scripts/xprop_sim.py --out $(CHECK_DIR)/xprop
+
+# Each check once more on inputs broken on purpose, which it must refuse.
+selftest: $(LANE_VIEWS) $(ALL_LIB_FILES)
+	$(PYTHON_EXE) tests/checks/flat_timing_test.py
+	tests/checks/layout_test.sh $(CHECK_DIR)/selftest_layout
+	$(PYTHON_EXE) tests/checks/scan_shift_selftest.py
+	$(PYTHON_EXE) tests/checks/xprop_selftest.py
 
 # REPORTS
 # A saved database is reported again, for example make report-top STAGE=3_place.
@@ -229,3 +269,11 @@ report-top:
 .PHONY: accuracy
 accuracy:
 	python3 model/accuracy.py
+
+# SINGLE STAGES
+# A stage script runs by itself on a saved database, in a folder of its own,
+# for example: make stage-top TOP_DIR=build/try SCRIPT=flow/top_tree.tcl INPUT=build/try/3_place.odb
+.PHONY: stage-top
+stage-top:
+	mkdir -p $(TOP_DIR)/reports
+	$(TOP_ENV) INPUT=$(INPUT) flow/run.sh $(TOP_DIR)/logs/$(notdir $(basename $(SCRIPT))).log $(OPENROAD) $(SCRIPT)

@@ -24,26 +24,29 @@ TARGETS = {
     LANE: {"utilization": 0.65, "signal_layers": ("M2", "M5"), "supply_layers": ("M6",), "chains": 1},
 }
 
+UTILIZATION_TOLERANCE = 0.015
+
 failures = []
+label = "floorplan"  # prefix of printed lines
 
 
 def fail(message):
     failures.append(message)
-    print(f"floorplan: FAIL {message}")
+    print(f"{label}: FAIL {message}")
 
 
 def note(message):
-    print(f"floorplan: {message}")
+    print(f"{label}: {message}")
 
 
 def open_block(path):
     if not os.path.isfile(path):
-        sys.exit(f"floorplan: FAIL cannot read {path}")
+        sys.exit(f"{label}: FAIL cannot read {path}")
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     block = database.getChip().getBlock() if database.getChip() else None
     if block is None:
-        sys.exit(f"floorplan: FAIL {path} holds no design")
+        sys.exit(f"{label}: FAIL {path} holds no design")
     return block
 
 
@@ -54,23 +57,23 @@ def microns(block, value):
 def layer_number(name):
     match = re.fullmatch(r"M(\d)", name or "")
     if not match:
-        sys.exit(f"floorplan: FAIL cannot read the layer {name}")
+        sys.exit(f"{label}: FAIL cannot read the layer {name}")
     return int(match.group(1))
 
 
 def read_settings(level):
     path = f"flow/settings/{level}.tcl"
     if not os.path.isfile(path):
-        sys.exit(f"floorplan: FAIL cannot read {path}")
+        sys.exit(f"{label}: FAIL cannot read {path}")
     names = ["core_utilization", "signal_layers"]
     script = f"source {path}\nforeach name {{{' '.join(names)}}} {{ if {{[info exists $name]}} {{ puts \"$name=[set $name]\" }} }}\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"floorplan: FAIL tclsh cannot read {path}: {result.stderr.strip()}")
+        sys.exit(f"{label}: FAIL tclsh cannot read {path}: {result.stderr.strip()}")
     settings = dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
     missing = [name for name in names if name not in settings]
     if missing:
-        sys.exit(f"floorplan: FAIL {path} does not set {', '.join(missing)}")
+        sys.exit(f"{label}: FAIL {path} does not set {', '.join(missing)}")
     return settings
 
 
@@ -94,13 +97,16 @@ def check_utilization(level, block, floorplan, settings):
                 used += microns(each, master.getWidth()) * microns(each, master.getHeight())
         share = used / core_area
         note(f"{name} utilization {100 * share:.1f}% of a {core_area:.0f} um2 core")
-        if name == "starting" and abs(share - target) > 0.015:
-            fail(f"starting utilization is {100 * share:.1f}%, and the plan's {100 * target:.0f}%")
+        if name == "starting":
+            starting = share
+            if abs(share - target) > UTILIZATION_TOLERANCE:
+                fail(f"starting utilization is {100 * share:.1f}%, and the plan's {100 * target:.0f}%")
     if level == TOP:
         die = block.getDieArea()
         ratio = die.dx() / die.dy()
         if abs(ratio - 1.5) > 0.03:
             fail(f"the die is {microns(block, die.dx()):.1f} by {microns(block, die.dy()):.1f} um, not 3:2")
+    return starting
 
 
 # KEEP-OUTS
@@ -197,13 +203,13 @@ def bus_of(name):
     return (match.group(1), int(match.group(2))) if match else (name, 0)
 
 
-def check_pins(level, block):
+def check_pins(level, block, judge_layers=True):
     places = pin_places(block)
     top_layer = layer_number(TARGETS[level]["signal_layers"][1])
     for name, (edge, _, _, layer) in sorted(places.items()):
         if edge is None:
             fail(f"the pin {name} is on no edge")
-        elif layer_number(layer) > top_layer:
+        elif judge_layers and layer_number(layer) > top_layer:
             fail(f"the pin {name} is on {layer}")
     buses = {}
     for name, place in places.items():
@@ -401,22 +407,40 @@ def check_chains(level, block):
 
 
 # ROUTING LAYERS
+def check_supply(level, block):
+    supply_layers = set()
+    for net in block.getNets():
+        if net.isSpecial() and net.getSigType() in ("POWER", "GROUND"):
+            for wire in net.getSWires():
+                for box in wire.getWires():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getType() == "ROUTING":
+                        supply_layers.add(layer.getName())
+    missing = [name for name in TARGETS[level]["supply_layers"] if name not in supply_layers]
+    highest = max(TARGETS[level]["supply_layers"], key=layer_number)
+    above = [name for name in supply_layers if layer_number(name) > layer_number(highest)]
+    if missing:
+        fail(f"the power grid has no straps on {', '.join(missing)}")
+    if above:
+        fail(f"the power grid reaches {', '.join(sorted(above))}")
+    return sorted(supply_layers, key=layer_number)
+
+
 def check_layers(level, block, settings):
     wanted = TARGETS[level]["signal_layers"]
     routed = settings["signal_layers"].split("-")
     if len(routed) != 2 or layer_number(routed[0]) < layer_number(wanted[0]) or routed[1] != wanted[1]:
         fail(f"the flow routes signals on {settings['signal_layers']}, and the plan on {'-'.join(wanted)}")
     top_signal = layer_number(wanted[1])
-    supply_layers = set()
     for net in block.getNets():
         if net.isSpecial():
+            if net.getSigType() in ("POWER", "GROUND"):
+                continue
             for wire in net.getSWires():
                 for box in wire.getWires():
                     layer = box.getTechLayer()
-                    if layer is not None and layer.getType() == "ROUTING":
-                        supply_layers.add(layer.getName())
-                        if layer_number(layer.getName()) > top_signal and net.getSigType() not in ("POWER", "GROUND"):
-                            fail(f"the signal net {net.getName()} has special wires on {layer.getName()}")
+                    if layer is not None and layer.getType() == "ROUTING" and layer_number(layer.getName()) > top_signal:
+                        fail(f"the signal net {net.getName()} has special wires on {layer.getName()}")
         elif net.getWire() is not None:
             decoder = odb.dbWireDecoder()
             decoder.begin(net.getWire())
@@ -425,14 +449,8 @@ def check_layers(level, block, settings):
                 if layer is not None and layer.getType() == "ROUTING" and layer_number(layer.getName()) > top_signal:
                     fail(f"the signal net {net.getName()} is routed on {layer.getName()}")
                     break
-    missing = [name for name in TARGETS[level]["supply_layers"] if name not in supply_layers]
-    highest = max(TARGETS[level]["supply_layers"], key=layer_number)
-    above = [name for name in supply_layers if layer_number(name) > layer_number(highest)]
-    if missing:
-        fail(f"the power grid has no straps on {', '.join(missing)}")
-    if above:
-        fail(f"the power grid reaches {', '.join(sorted(above))}")
-    note(f"signals on {settings['signal_layers']}, supplies on {', '.join(sorted(supply_layers, key=layer_number))}")
+    supply_layers = check_supply(level, block)
+    note(f"signals on {settings['signal_layers']}, supplies on {', '.join(supply_layers)}")
 
 
 def main():
@@ -442,7 +460,7 @@ def main():
     block = open_block(path)
     level = block.getName()
     if level not in TARGETS:
-        sys.exit(f"floorplan: FAIL {path} holds {level}, which is no level of this design")
+        sys.exit(f"{label}: FAIL {path} holds {level}, which is no level of this design")
     floorplan = open_block(os.path.join(os.path.dirname(path), "2_floorplan.odb"))
     settings = read_settings(level)
 
@@ -458,4 +476,5 @@ def main():
     print(f"floorplan: {level}: all passed")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -23,14 +23,24 @@ set setup_margin 0.0
 set hold_margin 10
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_feed_buffer BUFx8_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_port_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 set sram_clock_lead 25.0
-set clock_feed_tolerance 8.0
-set clock_feed_offset 25.0      ;# first guess of the feed buffer's delay, ps
-set clock_wire_delay 0.0017     ;# Elmore delay of M5 clock wire, ps/um2
-set clock_wire_penalty 0.1      ;# ps per um of feed wire
+set clock_gate_lead 120.0       ;# ps, first guess of a gated subtree's delay
+set clock_leaf_lead 60.0
+set clock_leaf_tolerance 20.0
+set clock_tap_buffer BUFx12_ASAP7_75t_SL
+set clock_tap_fanout 12
+set clock_feed_buffer BUFx8_ASAP7_75t_SL
+set clock_feed_delay 50.0       ;# ps, tap and feed buffer, first guess
+set clock_wire_drive 0.1        ;# ps/um, feed buffer into M5
+set clock_wire_delay 0.0019     ;# ps/um2, Elmore delay of M5
+set clock_feed_margin 25.0
+set clock_delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set clock_delay_guess {18.0 30.0 45.0 60.0 80.0}
+set clock_balance_tolerance 10.0
 set clock_hold_margin 15
 set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 

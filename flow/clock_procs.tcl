@@ -1,0 +1,498 @@
+# CELL KINDS
+proc is_flop {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match SDF* $name] || [string match DFF* $name]}]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc pin_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# TREE WALK
+# Flop clock pins below a net through buffers, and the gates met on the way.
+# With through_gates set, the walk goes on below the gates.
+proc clock_sinks {net through_gates} {
+  set flops {}
+  set gates {}
+  if {$net eq "NULL"} {
+    return [list $flops $gates]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_flop $inst] && $pin eq "CLK"} {
+      lappend flops [$inst getName]/CLK
+    } elseif {[is_gate $inst] && $pin eq "CLK"} {
+      lappend gates $inst
+      if {$through_gates} {
+        lassign [clock_sinks [[$inst findITerm GCLK] getNet] 1] below
+        set flops [concat $flops $below]
+      }
+    } elseif {[is_clock_buffer $inst] && $pin eq "A"} {
+      lassign [clock_sinks [[$inst findITerm Y] getNet] $through_gates] below_flops below_gates
+      set flops [concat $flops $below_flops]
+      set gates [concat $gates $below_gates]
+    }
+  }
+  return [list $flops $gates]
+}
+
+# ARRIVALS
+proc arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at $pin"
+  }
+  return $value
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc arrival_range {pins} {
+  set values [lsort -real [lmap pin $pins {arrival $pin}]]
+  return [list [lindex $values 0] [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}] [lindex $values end]]
+}
+
+proc lib_insertion {lib_file} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach {match value} [regexp -all -inline {max_clock_tree_path;[^\}]*?values\("([0-9.]+)"\)} $text] {
+    lappend values $value
+  }
+  if {[llength $values] == 0} {
+    error "no max_clock_tree_path in $lib_file"
+  }
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# EARLY PINS
+# Clock gates, SRAM and lane clock pins, each with the port that clocks it.
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc early_pins {} {
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_gate $inst]} {
+      set iterms [list [$inst findITerm CLK]]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set iterms {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+          lappend iterms $iterm
+        }
+      }
+    } else {
+      continue
+    }
+    foreach iterm $iterms {
+      set port [clock_port_of $iterm]
+      if {$port ne ""} {
+        dict set pins [$inst getName]/[[$iterm getMTerm] getName] [list $iterm $port]
+      }
+    }
+  }
+  return $pins
+}
+
+# TARGETS
+# A gate's flops land on the free flops' mean, an SRAM comes the lead ahead of
+# it, and a lane its own insertion ahead. The result maps each pin to
+# {kind arrival target}.
+proc free_means {} {
+  set block [ord::get_db_block]
+  set means [dict create]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set port_name [get_full_name $port]
+      lassign [clock_sinks [[$block findBTerm $port_name] getNet] 0] flops
+      dict set means $port_name [mean_arrival $flops]
+    }
+  }
+  return $means
+}
+
+proc clock_targets {pins} {
+  set means [free_means]
+  set lane_master [file rootname [file tail [lindex $::env(BLOCK_LEFS) 0]]]
+  set lane_insertion [lib_insertion [lindex $::env(BLOCK_SS_LIBS) 0]]
+  set targets [dict create]
+  dict for {pin entry} $pins {
+    lassign $entry iterm port
+    set inst [$iterm getInst]
+    set mean [dict get $means $port]
+    if {[is_gate $inst] || [is_clock_buffer $inst]} {
+      set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
+      lassign [clock_sinks [[$inst findITerm $output] getNet] 1] flops
+      if {[llength $flops] == 0} {
+        continue
+      }
+      set kind [expr {[is_gate $inst] ? "gate" : "leaf"}]
+      set lead [expr {[mean_arrival $flops] - [arrival $pin]}]
+    } elseif {[[$inst getMaster] getName] eq $lane_master} {
+      set kind lane
+      set lead $lane_insertion
+    } else {
+      set kind sram
+      set lead $::sram_clock_lead
+    }
+    dict set targets $pin [list $kind [arrival $pin] [expr {$mean - $lead}]]
+  }
+  return $targets
+}
+
+# FEED SOURCES
+# Nets of the free tree, each with its driver's output arrival and place.
+# Feed and delay cells are left out.
+proc tree_sources {net} {
+  set sources {}
+  if {$net eq "NULL"} {
+    return $sources
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    lassign [pin_center $inst] x y
+    lappend sources [list $net [arrival [$inst getName]/Y] $x $y]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_clock_buffer $inst] || [string match clk*_early_* [$inst getName]]} {
+      continue
+    }
+    set sources [concat $sources [tree_sources [[$inst findITerm Y] getNet]]]
+  }
+  return $sources
+}
+
+proc feed_estimate {source x y} {
+  lassign $source net value source_x source_y
+  set length [expr {(abs($source_x - $x) + abs($source_y - $y)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  return [expr {$value + $::clock_feed_delay + $::clock_wire_drive * $length + $::clock_wire_delay * $length * $length}]
+}
+
+# The latest source that still comes a margin ahead of the target, else the
+# earliest one.
+proc pick_source {sources target x y correction} {
+  set best ""
+  set best_value -1e9
+  set earliest ""
+  set earliest_value 1e9
+  foreach source $sources {
+    set value [expr {[feed_estimate $source $x $y] + $correction}]
+    if {$value <= $target - $::clock_feed_margin && $value > $best_value} {
+      set best $source
+      set best_value $value
+    }
+    if {$value < $earliest_value} {
+      set earliest $source
+      set earliest_value $value
+    }
+  }
+  return [expr {$best ne "" ? $best : $earliest}]
+}
+
+# CHAINS
+# A pin hangs on a feed buffer beside the tap of its source net, then on
+# delay cells beside the pin that end in a buffer. Cell names carry the pin's
+# index, so that a chain can be found again.
+proc hang_feed {index source} {
+  set block [ord::get_db_block]
+  lassign $source net value x y
+  set feed [$block findInst clkfeed_early_$index]
+  if {$feed eq "NULL"} {
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_feed_buffer] clkfeed_early_$index]
+    set feed_net [odb::dbNet_create $block clknet_early_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+  } else {
+    [$feed findITerm A] disconnect
+  }
+  [$feed findITerm A] connect [feed_tap $net $x $y]
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  return [[$feed findITerm Y] getNet]
+}
+
+# Feeds share tap buffers on each tree net, so that the tree sees a single
+# extra load for every few feeds wherever it is tapped.
+proc feed_tap {net x y} {
+  set block [ord::get_db_block]
+  set slot 0
+  while {1} {
+    set name clktap_early_[$net getId]_$slot
+    set tap [$block findInst $name]
+    if {$tap eq "NULL"} {
+      set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tap_buffer] $name]
+      set tap_net [odb::dbNet_create $block clknet_tap_early_[$net getId]_$slot]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect $net
+      [$tap findITerm Y] connect $tap_net
+      $tap setLocation $x $y
+      $tap setPlacementStatus PLACED
+      return $tap_net
+    }
+    set tap_net [[$tap findITerm Y] getNet]
+    if {[llength [$tap_net getITerms]] - 1 < $::clock_tap_fanout} {
+      return $tap_net
+    }
+    incr slot
+  }
+}
+
+proc pad_cells {delay} {
+  set buffer [lindex $::clock_delay_cells 0]
+  set step [dict get $::unit_delay $buffer]
+  set cells {}
+  set remaining $delay
+  foreach master [lreverse [lrange $::clock_delay_cells 1 end]] {
+    while {$remaining - [dict get $::unit_delay $master] >= $step * 0.5} {
+      lappend cells $master
+      set remaining [expr {$remaining - [dict get $::unit_delay $master]}]
+    }
+  }
+  while {$remaining >= $step * 0.5} {
+    lappend cells $buffer
+    set remaining [expr {$remaining - $step}]
+  }
+  if {[llength $cells] > 0 && [lindex $cells end] ne $buffer} {
+    lappend cells $buffer
+  }
+  return $cells
+}
+
+proc chain_delay {index} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set step 0
+  while {[set cell [$block findInst clkpad_early_${index}_$step]] ne "NULL"} {
+    set total [expr {$total + [dict get $::unit_delay [[$cell getMaster] getName]]}]
+    incr step
+  }
+  return $total
+}
+
+proc set_pad {index iterm delay source} {
+  set block [ord::get_db_block]
+  set feed_net [hang_feed $index $source]
+  set step 0
+  while {[set cell [$block findInst clkpad_early_${index}_$step]] ne "NULL"} {
+    odb::dbInst_destroy $cell
+    set net [$block findNet clknet_pad_early_${index}_$step]
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr step
+  }
+  $iterm disconnect
+  lassign [pin_center $iterm] x y
+  set input $feed_net
+  set step 0
+  foreach master [pad_cells $delay] {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkpad_early_${index}_$step]
+    set net [odb::dbNet_create $block clknet_pad_early_${index}_$step]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set input $net
+    incr step
+  }
+  $iterm connect $input
+}
+
+proc measure_unit_delays {} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkpad_early_* [$inst getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set delay [expr {[arrival $name/Y] - [arrival $name/A]}]
+    dict lappend sums [[$inst getMaster] getName] $delay
+  }
+  dict for {master values} $sums {
+    dict set ::unit_delay $master [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+  }
+}
+
+# BALANCE
+proc balance_early_pins {pins} {
+  set block [ord::get_db_block]
+  set sources [dict create]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set port_name [get_full_name $port]
+      set port_sources [tree_sources [[$block findBTerm $port_name] getNet]]
+      dict set sources $port_name $port_sources
+      set values [lsort -real [lmap source $port_sources {lindex $source 1}]]
+      puts [format "tree: %d sources on %s, arrival %.1f to %.1f" [llength $values] $port_name [lindex $values 0] [lindex $values end]]
+    }
+  }
+
+  # First feeds, with a guess of each gate's subtree delay, since a gate has
+  # no useful arrival before it is fed
+  set means [free_means]
+  set lane_master [file rootname [file tail [lindex $::env(BLOCK_LEFS) 0]]]
+  set lane_insertion [lib_insertion [lindex $::env(BLOCK_SS_LIBS) 0]]
+  set index 0
+  set state [dict create]
+  dict for {pin entry} $pins {
+    lassign $entry iterm port
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      set lead $::clock_gate_lead
+    } elseif {[is_clock_buffer $inst]} {
+      set lead $::clock_leaf_lead
+    } elseif {[[$inst getMaster] getName] eq $lane_master} {
+      set lead $lane_insertion
+    } else {
+      set lead $::sram_clock_lead
+    }
+    set target [expr {[dict get $means $port] - $lead}]
+    lassign [pin_center $iterm] x y
+    set source [pick_source [dict get $sources $port] $target $x $y 0.0]
+    set_pad $index $iterm 0.0 $source
+    dict set state $pin [list $index $iterm $port $source 0.0 0.0]
+    incr index
+  }
+
+  # Sources again, now that every gate has its subtree delay
+  detailed_placement
+  estimate_parasitics -placement
+  set targets [clock_targets $pins]
+  set order [lsort -real -index 1 [lmap {pin entry} $targets {list $pin [lindex $entry 2]}]]
+  foreach item $order {
+    set pin [lindex $item 0]
+    lassign [dict get $state $pin] index iterm port source
+    lassign [dict get $targets $pin] kind value target
+    lassign [pin_center $iterm] x y
+    set correction [expr {min(60.0, max(-30.0, $value - [feed_estimate $source $x $y]))}]
+    set source [pick_source [dict get $sources $port] $target $x $y $correction]
+    set_pad $index $iterm 0.0 $source
+    dict set state $pin [list $index $iterm $port $source 0.0 $correction]
+  }
+
+  foreach round {1 2 3 4 5 6 7 8} {
+    detailed_placement
+    estimate_parasitics -placement
+    measure_unit_delays
+    set targets [clock_targets $pins]
+    set changed 0
+    set late 0
+    dict for {pin entry} [dict get $state] {
+      lassign $entry index iterm port source pad correction
+      lassign [dict get $targets $pin] kind value target
+      set error [expr {$value - $target}]
+      if {abs($error) <= $::clock_balance_tolerance} {
+        continue
+      }
+      lassign [pin_center $iterm] x y
+      set pad 0.0
+      if {[$block findInst clkpad_early_${index}_0] ne "NULL"} {
+        set pad [expr {$value - [arrival clkpad_early_${index}_0/A]}]
+      }
+      set wanted [expr {$pad - $error}]
+
+      # A chain's delay is asked for in the units of the cell table, scaled by
+      # what this chain gave against the table.
+      set predicted [chain_delay $index]
+      if {$pad > 0.0 && $predicted > 0.0 && $wanted > 0.0} {
+        set wanted [expr {$wanted * $predicted / $pad}]
+      }
+      if {$wanted < 0.0 && $pad > 0.0} {
+        set wanted 0.0
+      } elseif {$wanted < 0.0 && [incr picks($pin)] <= 3} {
+        # Too late even without delay cells: an earlier source is picked.
+        set correction [expr {min(60.0, max(0.0, $value - [feed_estimate $source $x $y]))}]
+        set source [pick_source [dict get $sources $port] $target $x $y $correction]
+        set wanted 0.0
+        incr late
+      } elseif {$wanted < 0.0} {
+        continue
+      }
+      set_pad $index $iterm $wanted $source
+      dict set state $pin [list $index $iterm $port $source $wanted $correction]
+      incr changed
+    }
+    puts "tree: round $round changed $changed pins, $late of them to an earlier source"
+    if {$changed == 0} {
+      break
+    }
+  }
+
+  # Taps left without feeds
+  foreach inst [$block getInsts] {
+    if {[string match clktap_early_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# REPORT
+proc report_clock_balance {handle} {
+  set block [ord::get_db_block]
+  set all_flops {}
+  foreach inst [$block getInsts] {
+    if {[is_flop $inst]} {
+      lappend all_flops [$inst getName]/CLK
+    }
+  }
+  lassign [arrival_range $all_flops] low mean high
+  puts $handle [format "flops: %d pins, arrival %.1f to %.1f, mean %.1f, spread %.1f ps" \
+    [llength $all_flops] $low $high $mean [expr {$high - $low}]]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set port_name [get_full_name $port]
+      lassign [clock_sinks [[$block findBTerm $port_name] getNet] 0] free_flops
+      lassign [arrival_range $free_flops] low mean high
+      puts $handle [format "free flops of %s: %d pins, arrival %.1f to %.1f, mean %.1f" \
+        $port_name [llength $free_flops] $low $high $mean]
+    }
+  }
+  puts $handle [format "%-52s %5s %8s %8s %8s" pin kind arrival target error]
+  dict for {pin entry} [clock_targets [early_pins]] {
+    lassign $entry kind value target
+    puts $handle [format "%-52s %5s %8.1f %8.1f %8.1f" $pin $kind $value $target [expr {$value - $target}]]
+  }
+}
