@@ -51,7 +51,7 @@ export MAP_LIBS := $(foreach lib,$(SS_LIB_FILES),$(if $(findstring _LVT_,$(lib))
 export SS_SEQ_LIB := $(LIB_DIR)/$(notdir $(SS_SEQ_LIB))
 export LCU_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-.PHONY: FORCE synth-lane place-lane route-lane views-lane synth-top gpl-top place-top route-top final-top signoff
+.PHONY: FORCE synth-lane place-lane route-lane views-lane synth-top gpl-top place-top route-top eco-top final-top signoff
 FORCE:
 
 # LANE SYNTHESIS
@@ -196,15 +196,26 @@ $(TOP_DIR)/route.sum: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/4_cts.odb flow/run.sh $(TOP_DIR)/logs/5_route.log $(OPENROAD) flow/route.tcl
 
+# TOP ECO
+# The last misses are repaired on the routed and extracted layout.
+eco-top: $(TOP_DIR)/5_1_eco.odb
+
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_eco.tcl flow/report.tcl \
+	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/eco.sum
+	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_route.odb flow/run.sh $(TOP_DIR)/logs/5_1_eco.log $(OPENROAD) flow/top_eco.tcl
+
 # TOP FINAL
 TOP_FINAL := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 final-top: $(TOP_FINAL)
 
-$(TOP_DIR)/final.sum: $(TOP_DIR)/5_route.odb $(LANE_DIR)/6_final.gds FORCE
+$(TOP_DIR)/final.sum: $(TOP_DIR)/5_1_eco.odb $(LANE_DIR)/6_final.gds FORCE
 	@$(STAMP) $@ $^ $(TOP_SDC) $(TOP_SCRIPTS) flow/final.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(TOP_ENV)" "$(LANE_ENV)"
 
 $(TOP_FINAL) &: $(TOP_DIR)/final.sum
-	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_route.odb flow/run.sh $(TOP_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
+	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_1_eco.odb flow/run.sh $(TOP_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
 	$(TOP_ENV) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" BLOCK_GDS=$(LANE_DIR)/6_final.gds \
 	  flow/run.sh $(TOP_DIR)/logs/6_gds.log $(PYTHON_EXE) flow/gds.py $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds
 

@@ -398,6 +398,27 @@ enable, so gated registers see it.
 Full scan uses 16 chains, with no chain mixing clock domains, the ring domain on its own chain, each lane one segment
 through its own scan ports, and no chain ending on a synchronizer's first stage. Shift runs both clocks at 100 MHz.
 
+Clock tree
+----------
+
+The tree of each clock is built in two parts. The register tree from the port reaches the free flops, and every
+clock gate gets a subtree of its own. A gate's flops then come one gate and one subtree later than the free flops,
+and the SRAMs and lanes need their clock ahead of the flops, so these early pins are not left on the tree builder's
+leaves:
+
+* A strong buffer stands beside each clock pin and drives both roots.
+* Every clock gate, SRAM clock pin and lane clock pin is fed from the register tree net whose arrival, with the wire
+  to the pin, comes just before the pin's target. The net is tapped by a buffer of its own, so the register tree sees
+  one extra load, and the feed buffer and any delay cells stand beside the pin.
+* A gate's target puts the mean of its flops on the mean of the free flops. An SRAM clock pin aims 25 ps ahead of
+  that mean, and a lane clock pin ahead of it by the lane's own insertion (its SS view).
+* Leaf buffers whose flops come more than 20 ps after the mean, at the die's edges, are fed in the same way.
+* The feeds are measured and corrected over eight rounds, with estimated M5 wires, before timing repair.
+
+The tree uses SLVT buffers, and the gates are sized to ``ICGx4`` (the RTL instantiates ``ICGx1``). Insertion at
+most 350 ps and skew at most 80 ps over every flop and SRAM clock pin of the core domain, lanes included, are the
+targets. The project's flat timing check measures both on the final layout.
+
 Partition
 ---------
 

@@ -226,10 +226,10 @@ proc pick_source {sources target x y correction} {
 }
 
 # CHAINS
-# A pin hangs on a feed buffer beside the tap of its source net, then on
-# delay cells beside the pin that end in a buffer. Cell names carry the pin's
+# A pin hangs on a tap of its source net, through a feed buffer and delay
+# cells beside the pin that end in a buffer, so the pin sees a sharp edge. Cell names carry the pin's
 # index, so that a chain can be found again.
-proc hang_feed {index source} {
+proc hang_feed {index source pin_x pin_y} {
   set block [ord::get_db_block]
   lassign $source net value x y
   set feed [$block findInst clkfeed_early_$index]
@@ -242,7 +242,7 @@ proc hang_feed {index source} {
     [$feed findITerm A] disconnect
   }
   [$feed findITerm A] connect [feed_tap $net $x $y]
-  $feed setLocation $x $y
+  $feed setLocation $pin_x $pin_y
   $feed setPlacementStatus PLACED
   return [[$feed findITerm Y] getNet]
 }
@@ -307,7 +307,8 @@ proc chain_delay {index} {
 
 proc set_pad {index iterm delay source} {
   set block [ord::get_db_block]
-  set feed_net [hang_feed $index $source]
+  lassign [pin_center $iterm] pin_x pin_y
+  set feed_net [hang_feed $index $source $pin_x $pin_y]
   set step 0
   while {[set cell [$block findInst clkpad_early_${index}_$step]] ne "NULL"} {
     odb::dbInst_destroy $cell
@@ -495,4 +496,82 @@ proc report_clock_balance {handle} {
     lassign $entry kind value target
     puts $handle [format "%-52s %5s %8.1f %8.1f %8.1f" $pin $kind $value $target [expr {$value - $target}]]
   }
+}
+
+# GATE CLONES
+# The tree builder may clone a gate with many sinks while it builds, and the
+# clone's net then gets no tree. Such a net gets a small one here: its flops
+# are split in halves by place until each part fits one leaf buffer.
+proc split_sinks {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [pin_center $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_center $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list compare_axis $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] [split_sinks [lrange $sorted $half end] $size]]
+}
+
+proc compare_axis {axis first second} {
+  return [expr {[lindex [pin_center $first] $axis] - [lindex [pin_center $second] $axis]}]
+}
+
+proc buffer_group {net iterms master name} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [pin_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set group_net [odb::dbNet_create $block ${name}_net]
+  $group_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $group_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $group_net
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+proc tree_for_clones {size} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst] || ![string match clone_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] <= $size} {
+      continue
+    }
+    set leaves {}
+    set index 0
+    foreach group [split_sinks $sinks $size] {
+      lappend leaves [buffer_group $net $group $::clock_leaf_buffer clkbuf_clone_[$net getId]_$index]
+      incr index
+    }
+    if {[llength $leaves] > $size / 2} {
+      set index 0
+      foreach group [split_sinks $leaves [expr {$size / 2}]] {
+        buffer_group $net $group $::clock_root_buffer clkbuf_clone_[$net getId]_mid_$index
+        incr index
+      }
+    }
+    incr count
+  }
+  puts "tree: $count clone nets given a tree of their own"
 }

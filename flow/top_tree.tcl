@@ -55,8 +55,31 @@ puts "tree: [llength $gated_nets] clock gates"
 # The port nets carry only free flops now. Each gated net gets a subtree of
 # its own, which the builder skips unless it is listed.
 clock_tree_synthesis -clk_nets [join [concat $port_nets $gated_nets]] -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay
+  -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+tree_for_clones $clock_cluster_size
 set core [$block getCoreArea]
+
+# The builder may clone a gate with many sinks, and hangs the clone's clock pin
+# on the gate's, which is off the tree here. Clones join their gate's port.
+set gate_ports [dict create]
+dict for {port_name iterms} $early_pins {
+  foreach iterm $iterms {
+    dict set gate_ports [[$iterm getInst] getName] $port_name
+  }
+}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![is_gate $inst] || [$clock_pin getNet] ne "NULL" || [dict exists $gate_ports [$inst getName]]} {
+    continue
+  }
+  regsub {^clone_[0-9]+_} [$inst getName] {} original
+  if {![dict exists $gate_ports $original]} {
+    error "clock gate [$inst getName] has no clock"
+  }
+  dict lappend early_pins [dict get $gate_ports $original] $clock_pin
+  puts "tree: clone [$inst getName] fed like $original"
+}
 
 # PORT BUFFERS
 # The port's own driver would see both roots and the long wires to them. A

@@ -26,13 +26,16 @@ set hold_margin 10
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_port_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_cluster_size 12
+set clock_cluster_diameter 30
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set sram_clock_lead 25.0
 set clock_gate_lead 120.0       ;# ps, first guess of a gated subtree's delay
 set clock_leaf_lead 60.0
 set clock_leaf_tolerance 20.0
 set clock_tap_buffer BUFx12_ASAP7_75t_SL
-set clock_tap_fanout 12
+set clock_tap_fanout 6
 set clock_feed_buffer BUFx8_ASAP7_75t_SL
 set clock_feed_delay 50.0       ;# ps, tap and feed buffer, first guess
 set clock_wire_drive 0.1        ;# ps/um, feed buffer into M5
@@ -45,6 +48,9 @@ set clock_hold_margin 15
 set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
 # ROUTING
+set eco_setup_margin 0.0
+set eco_hold_margin 5
+
 # Each threshold voltage has its own implant, so every gap takes the fill of
 # its neighbours' flavour.
 set fill_cells {}
