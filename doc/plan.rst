@@ -427,12 +427,13 @@ each side half a period. Signals stay on M2 to M5 inside the lane, with supply s
 views are written one corner per session, from an SDC without a driving cell on the clock. The IR-drop limit is shared
 out as 2.5% at the top and 0.5% inside the lane.
 
-Floorplan, first cut
---------------------
+Floorplan
+---------
 
-* The SRAMs take 18,330 um2 (12 x 1,404, 351 and 4 x 281). With about 3,000 um2 of top cells and four lane footprints
-  of about 1,100 um2, 53% starting utilization gives a core near 270 x 180 um on a 3:2 die. The outline is fixed at
-  RTL freeze from the synthesized area.
+* The outline was computed at RTL freeze from the frozen synthesis: the top's cells, the SRAMs and the two lanes'
+  footprints take 32,446 um2, which at 53% starting utilization and with a margin of 1.08 um for the pins gives a
+  3:2 die of 305.748 x 204.120 um (62,409 um2) around a core of 303.588 x 201.960 um, on whole row pairs and sites.
+  The starting utilization on that core is 52.9%.
 * The twelve 256 x 128 macros sit in one row along the south edge, west to east ``u_chan[0..7]`` and then
   ``u_gram[0..3]``. They are paired, one of each pair mirrored, so that the pins of a pair face a shared channel of
   about 8 um. Macros block M1 to M4 only, so south-edge pins cross them on M5 and M7.
@@ -441,6 +442,15 @@ Floorplan, first cut
   and ``u_norm`` above the Gram macros. The ring node sits in the north-west near its pins.
 * Power uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh. Supply points on M9 follow a bump
   grid of about 50 um, each bump given as points along the M9 straps under a pad of about 16 um.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a87c596, which made the selector's and the result stream's state updates plain
+if/else for Icarus. The top's layout is built from that RTL. The pin order of the three south interfaces is
+recorded in ``doc/pin_order.csv``, which ``scripts/pin_order.py`` writes from the floorplan database and the layout
+check compares with the final layout. After freeze, an RTL change needs a reason from a report, a review or a
+failing test, given in its commit.
 
 Budgets
 -------

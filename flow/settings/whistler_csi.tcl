@@ -48,6 +48,7 @@ set clock_hold_margin 15
 set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
 # ROUTING
+set top_route_adjustment 0.15
 set eco_setup_margin 0.0
 set eco_hold_margin 5
 

@@ -1,0 +1,32 @@
+source flow/open.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# The top's grid takes more of M5 and M6 than the lane's, and its via stacks
+# from M2 to M5 block M3 and M4, so the margin left on each layer is smaller.
+# Edges still over capacity after the congestion passes are left to the
+# detailed router, whose violation count is the judge.
+set_global_routing_layer_adjustment $signal_layers $top_route_adjustment
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+  -congestion_report_file $level_dir/reports/5_route.congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+set report_stage 5_grt
+source flow/report.tcl
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $level_dir/reports/5_route.drc.rpt -droute_end_iter 64 -verbose 1
+write_db $level_dir/5_route.odb

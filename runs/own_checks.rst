@@ -1,0 +1,45 @@
+Own checks, self-tests
+======================
+
+The project's own checks cover what the sign-off command does not measure. Each was run once on inputs broken on
+purpose, with ``make selftest`` on commit 325d15c (lane final views, the top's clock-tree database and floorplan).
+Every broken input failed for the reason it was built to show, and every good input passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - good input
+     - broken inputs, each refused
+   * - ``scripts/flat_timing.py``, flat timing, insertion, skew, clock-path slew, macro clock table
+     - lane alone, func and shift at SS and FF, with a scratch clock-path limit of 75 ps (41 s)
+     - 300 ps clock (negative setup), one net left out of the SPEF, a 20 ps clock-path limit, one leaf net with 300
+       times its capacitance (skew), a truncated SPEF, a missing netlist, ``--no-spef``, no ``sta`` on the path
+   * - ``scripts/check_layout.py``, hold-buffer area, SLVT share, utilization, pins, layers
+     - lane final database
+     - lane cells swapped to SLVT, hold buffers up to 12% of the area, a net rerouted on M6 and one on M1, the lane
+       without routing, the top's clock-tree database (no routing), two top pins swapped, one pin moved 48 nm, a
+       broken and a missing pin-order record
+   * - ``scripts/scan_shift.py``, shift through every chain
+     - lane final netlist (345 flops)
+     - one flop bypassed (length 344), chain tied low, scan input left open (X at the output in Icarus), chain
+       missing from the stitch record, netlist missing
+   * - ``scripts/xprop_sim.py``, four-state simulation after reset
+     - RTL of the design
+     - ``rp_valid`` reset removed in a copy of the read port (5 unknown outputs), a missing RTL file, a run past its
+       time-out
+
+Excerpt of the run::
+
+   flat_timing_test: late_leaf: expected FAIL on 'FAIL func SS core_clk skew', ok (13 s)
+   layout test: top_swap: fail as expected
+   scan_shift selftest: one flop bypassed: exit 1, ok
+   xprop_sim selftest: reset removed: exit 1, ok
+
+Not covered by the self-tests:
+
+- The scan self-test runs on the lane's single chain. The top's 16 chains go through the same code, but a broken top
+  chain was not tried, since a top simulation takes about 8 minutes.
+- The flat timing self-test runs on the lane alone. The join of the top's and the lanes' parasitics at the lane pins
+  was judged only by the count of partly annotated nets (none), not against a flat extraction.
+- The four-state run applies both resets together and drives idle data inputs to 0, not X.
