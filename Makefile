@@ -197,7 +197,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/4_cts.odb flow/run.sh $(TOP_DIR)/logs/5_route.log $(OPENROAD) flow/top_route.tcl
 
 # TOP ECO
-# The last misses are repaired on the routed and extracted layout.
+# The last misses are repaired on the routed and extracted layout. The final
+# stage reads the ECO's database when asked to, for example
+# make final-top TOP_ROUTED=build/flow/whistler_csi/5_1_eco.odb
 eco-top: $(TOP_DIR)/5_1_eco.odb
 
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.odb FORCE
@@ -208,14 +210,15 @@ $(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/eco.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_route.odb flow/run.sh $(TOP_DIR)/logs/5_1_eco.log $(OPENROAD) flow/top_eco.tcl
 
 # TOP FINAL
+TOP_ROUTED ?= $(TOP_DIR)/5_route.odb
 TOP_FINAL := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 final-top: $(TOP_FINAL)
 
-$(TOP_DIR)/final.sum: $(TOP_DIR)/5_1_eco.odb $(LANE_DIR)/6_final.gds FORCE
+$(TOP_DIR)/final.sum: $(TOP_ROUTED) $(LANE_DIR)/6_final.gds FORCE
 	@$(STAMP) $@ $^ $(TOP_SDC) $(TOP_SCRIPTS) flow/final.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(TOP_ENV)" "$(LANE_ENV)"
 
 $(TOP_FINAL) &: $(TOP_DIR)/final.sum
-	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_1_eco.odb flow/run.sh $(TOP_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
+	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_ROUTED) flow/run.sh $(TOP_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
 	$(TOP_ENV) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" BLOCK_GDS=$(LANE_DIR)/6_final.gds \
 	  flow/run.sh $(TOP_DIR)/logs/6_gds.log $(PYTHON_EXE) flow/gds.py $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds
 

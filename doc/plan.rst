@@ -436,7 +436,9 @@ Floorplan
   The starting utilization on that core is 52.9%.
 * The twelve 256 x 128 macros sit in one row along the south edge, west to east ``u_chan[0..7]`` and then
   ``u_gram[0..3]``. They are paired, one of each pair mirrored, so that the pins of a pair face a shared channel of
-  about 8 um. Macros block M1 to M4 only, so south-edge pins cross them on M5 and M7.
+  14 um, which a soft blockage keeps free of logic for the pins' wires and hold buffers. With 8 um channels filled
+  by the placer, global routing overflowed there. Macros block M1 to M4 only, so south-edge pins cross them on M5
+  and M7.
 * North of the row, the ingest datapath sits above the west channel macros, the lanes side by side above the middle
   of the row where the two operand halves meet, and the tracker and selector east of them, with ``u_factor[0..3]``
   and ``u_norm`` above the Gram macros. The ring node sits in the north-west near its pins.

@@ -75,6 +75,13 @@ def main():
         x = boxes[-1].xMax() + (channel if west_of_pair else 0)
     row_top = max(box.yMax() for box in boxes)
 
+    # The placer filled the channels with logic, and global routing then
+    # overflowed in them, so they are kept for wires and repair buffers.
+    for west, east in zip(boxes[0::2], boxes[1::2]):
+        blockage = odb.dbBlockage_create(block, west.xMax(), core.yMin(), east.xMin(), row_top)
+        blockage.setSoft()
+        print(f"macros: soft blockage over the channel at x {west.xMax() / dbu:.3f}")
+
     # LANES
     # The lanes stand side by side above the point where the west and east
     # halves of the channel macros meet, since both operand halves end there.

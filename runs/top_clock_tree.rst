@@ -1,50 +1,39 @@
 Top, clock tree
 ===============
 
-The clock tree of ``whistler_csi`` (two lanes, the placement of ``top_placement.rst``) was rebuilt after the stock
-tree failed. The new stage passes its hold repair and meets hold at FF, but setup misses by 14 ps at SS, and the tree
-is far from the skew and insertion that the specification asks for. Figures are at placement, with clock wires
-estimated on M5 and the flow's 15 ps hold margin.
+The top's clock tree was rebuilt on the frozen placement (commit a87c596's RTL, 3:2 die) by two stages,
+``flow/top_tree.tcl`` and ``flow/top_cts.tcl``. Figures are from the stages' own sessions on commit 325d15c, at SS
+with clock wires estimated on M5 and before routing.
 
 Cause
 -----
 
-The stock tree split the clock into a macro tree and a register tree::
+The first tree of the top (previous record, stock tree builder with hand-placed feeds) had core flops from 389 to
+635 ps at SS. A path to the latest flop showed where the time went::
 
-   [INFO CTS-0011]  Clock net "core_clk" for macros has 130 sinks.
-   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 2862 sinks.
-   [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 168.0 um.
-   [INFO CTS-0098] Clock net "core_clk"
-   [INFO CTS-0101]  Average sink wire length 343.52 um
-   [INFO CTS-0102]  Path depth 4 - 4
-   [INFO CTS-0098] Clock net "core_clk_regs"
-   [INFO CTS-0102]  Path depth 6 - 7
-   [INFO CTS-0036]  inserted 104 delay buffers
+   177.3  177.3 ^ core_clk (in)                      302.9 ps slew, 37.9 fF on the port
+    75.5  252.7 ^ clkbuf_0_core_clk/Y
+   116.7  561.6 ^ clkbuf_leaf_369_core_clk/A          351.6 ps slew, a leaf wire across the die's edge
+    73.7  635.3 ^ clkbuf_leaf_369_core_clk/Y
 
-The 130 macro sinks were the 21 SRAM clock pins, the two lane clock pins and all 107 clock gates, because the tree
-builder treats every sink that is not a flop as a macro. The gates were clustered four at a time over 168 um and
-served four levels deep, while the free flops sat six to seven levels deep. The failed run wrote no clock report, but
-the misses below point to gated and free flops clocked far apart. A clock-gate enable lost 207 ps of setup (``u_ingest.u_beat_gate.u_icg/ENA``), and scan shift
-paths between gated and free flops missed hold by up to 220 ps, which no sane number of buffers can mend. The SRAMs
-on the same shallow tree were also clocked well ahead of their flops.
+The port's own driver saw both roots and their wires, and leaf buffers at the south edge sat at the end of long
+wires. The feeds for the clock gates, SRAMs and lanes had all been hung on the register tree, which moved every flop
+as feeds were added, so the feed picking never settled.
 
 Change
 ------
 
-``flow/top_cts.tcl``, the top's own clock-tree stage (the lane keeps ``flow/cts.tcl``), does the following:
-
-- The SRAM and lane clock pins are taken off the clock nets before the tree is built.
-- The tree is built with ``-no_insertion_delay``, so the clock gates become sinks of the register tree
-  (``Clock net "core_clk" has 2969 sinks``, depth 6 to 7).
-- Every clock gate then gets a feed buffer of its own from the free tree net whose arrival moves its flops' mean onto
-  the free flops' mean. Each SRAM clock pin gets one aimed 25 ps ahead of that mean at SS, and each lane clock pin one
-  aimed 109.6 ps ahead, which is the lane's own insertion from its SS view. A feed is picked by the net's arrival plus
-  an Elmore term for M5 wire, then measured and picked again for up to three rounds.
-- Setup repair follows, then hold repair with a 15 ps margin, with the kit's HB delay cells freed for hold repair only.
-
-The settings are in the CLOCK TREE section of the top's settings. The first run of the new script measured flops
-through ``all_registers``, which returned only 107 pins here, so it was stopped after its tree and before repair.
-The run below is the second.
+- A BUFx16f stands beside each clock pin and drives the roots.
+- Clock gates, SRAM and lane clock pins come off the port nets before the tree is built. The register trees and
+  every gated subtree are built in one call, with SLVT buffers and clusters of 12 sinks within 30 um, and the gates
+  are sized to ICGx4.
+- The tree builder cloned one gate (the ingest's beat gate) while it built, and left the clone's 256 flops on one
+  net with 430 ps of slew in the first run. Such a clone net now gets a two-level tree of its own.
+- Each early pin, and each of 22 leaf buffers whose flops came more than 20 ps after the mean, is fed from the
+  register tree net whose arrival, with the wire, comes just before its target. The net is tapped by a buffer of its
+  own (six feeds at most), so the tree sees one extra load. The feed buffer and delay cells stand beside the pin.
+  Targets and delays are measured and corrected over eight rounds.
+- Timing repair follows with the constraints read again, then hold repair with the kit's HB cells freed.
 
 Results
 -------
@@ -53,73 +42,49 @@ Results
    :header-rows: 1
 
    * - figure
-     - stock tree
+     - first tree
      - this tree
-   * - setup WNS, TNS at SS, before repair
-     - -207.1 ps, -28,443 ps
-     - -143.6 ps, -4,842 ps
-   * - setup WNS, TNS at SS, final
-     - -38.0 ps (stopped)
-     - -13.7 ps, -14.5 ps
-   * - hold WNS, TNS at FF, before repair
-     - -219.6 ps, -185,717 ps (9,140 endpoints)
-     - -101.1 ps, -47,355 ps (8,422 endpoints)
-   * - hold WNS at FF, final
-     - -119.8 ps, stopped by RSZ-0060
-     - +10.7 ps, TNS 0
-   * - hold cells added
-     - 17,396
-     - 8,105 (HB4xp67, ``Inserted 2929 hold buffers``)
-   * - core flops at SS, free only
-     - not reported
-     - 388 to 486 ps, mean 416 ps
-   * - core flop skew in ``report_clock_skew`` (setup)
-     - not reported
-     - 284 ps
-   * - cells, standard-cell area
-     - not reported
-     - 84,827, 11,634 um2 (10,281 at placement)
-   * - stage time on 8 threads
-     - 1,500 s, failed
-     - 432 s
-
-The only setup miss is the enable of ``u_ingest.u_beat_gate``, whose gate now takes its clock higher up the tree.
-
-A separate session on the saved database (with the platform's clock wire, so about 50 ps later throughout) measured
-the balance that the feeds reached. The spread is wide because the feed picking did not settle, as noted below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - sinks
-     - SS
-     - FF
-   * - gated flops' mean minus free flops' mean, 109 gates
-     - -74 to +102 ps, mean +28 ps
-     - -55 to +65 ps, mean +10 ps
-   * - SRAM clock lead on the free flops' mean, 21 pins (target 25 ps)
+   * - free flops of ``core_clk`` at SS
+     - 388 to 487 ps, mean 416
+     - 312 to 369 ps, mean 339
+   * - free flops of ``ring_clk`` at SS
+     - 244 to 272 ps
+     - 166 to 196 ps
+   * - all flops at SS
+     - 244 to 545 ps
+     - 166 to 399 ps
+   * - gates within 10 ps of their target
+     - not measured (spread -74 to +102 ps)
+     - 78 of 110 (20 at +10 to +30, 10 above +30, 2 below -10)
+   * - SRAM clock pins, error on the 25 ps lead
      - -44 to +67 ps
-     - -55 to +46 ps
-   * - lane flops against the free flops' mean, two lanes
+     - 1 below -10, 12 at +10 to +30, 8 above +30 (worst +53 ps, ``u_factor[1]``)
+   * - lane clock pins, error on the lane's insertion
      - +3 and +24 ps
-     - +17 and +23 ps
-   * - core flops, all
-     - 389 to 635 ps
-     - 214 to 372 ps
+     - within +-10 and +10 to +30
+   * - hold cells added
+     - 8,105
+     - 1,152
+   * - setup, hold after repair
+     - -13.7 ps, +10.7 ps
+     - +0.1 ps, +14.3 ps
+   * - cells, standard-cell area, SLVT share
+     - 84,827, 11,634 um2, 0.6%
+     - 85,019, 11,784 um2, 2.6%
+   * - stage time on 8 threads
+     - 432 s
+     - 216 s and 377 s
 
 Open points
 -----------
 
-- The feed picking did not settle: its three rounds moved 81, 55 and 83 feeds. The arrivals of the tree nets are
-  measured once, before 132 feeds load them. After the rounds, ``repair_clock_nets`` buffered one long wire, and
-  the free flops' mean fell by about 89 ps. The rounds should measure the nets again each time, move only feeds that are far off, and follow
-  ``repair_clock_nets``.
-- Skew over the core flops (about 245 ps at SS) and insertion (up to 544 ps in the stage's own session) are far
-  from the specification's 40 ps and 350 ps. The SRAM lead and the lanes are not within their targets either. The
-  8,105 hold cells are nearly twice the budget of two on each of the 2,274 SRAM inputs, and they were not broken down
-  by endpoint.
-- The error column of ``4_cts.clock.rpt`` in this run used the free flops' mean from before ``repair_clock_nets``.
-  The script now measures it again before writing. That fix has not been run.
-- The stage was run by itself on ``3_place.odb``, outside make's stamps, because the RTL has changed since this
-  placement and make would have rebuilt from synthesis. Nothing was routed, and sign-off was not run. Whether
-  sign-off accepts the HB delay cells was not checked.
+- The flop arrivals at SS span 312 to 399 ps in the core domain, so insertion is over the specification's 350 ps
+  and the spread is over its 80 ps of skew before routing. The flat timing check measures both on the final layout.
+- Ten gates and eight SRAM clock pins stay more than 30 ps late, because no tree net near them comes early enough
+  once the tap and feed buffers are counted, and a pin is moved to an earlier source at most three times. The two
+  ring-domain gates of the register transfers are late by 54 and 65 ps.
+- About 1,700 flop clock pins in the gated subtrees see more than 60 ps of slew at SS with the M5 estimate, where
+  the tree builder's upper levels drive spread-out flops directly. The final layout's clock slew is judged by the
+  sign-off's clock check.
+- The feeds change 20 pins in each of the last rounds without settling further, since a delay chain moves in steps
+  of one cell.

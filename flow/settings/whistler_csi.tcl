@@ -7,7 +7,7 @@ set abc_delay_ps 1250
 set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 1.08
-set sram_channel 8.0
+set sram_channel 14.0
 set lane_gap 4.0
 set lane_row_gap 6.0
 set small_macro_gap 6.0
