@@ -9,29 +9,36 @@ as one top level, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane,
 
 ![Placed top level](runs/whistler_csi_place.png)
 
-The design is **not signed off**. The hardened lane gives SIGNOFF PASS (`runs/lane_signoff.rst`). The top is placed
-and has a first clock tree, and the open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The hardened lane gives SIGNOFF PASS (`runs/lane_signoff.rst`). The RTL is frozen
+and the top's outline is fixed (a 3:2 die of 305.748 x 204.120 um). The top has a clock tree of its own design and
+is being routed again after its first global route overflowed in the SRAM channels (`runs/top_routing.rst`). It
+has no GDS and no whole sign-off run yet. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit given there. The top's figures are at placement
-(SS, ideal clocks), not from a routed layout.
+Figures come from the runs named in the last column, on the commit given there. The top's figures are from its
+flow stages at SS with estimated wires, not from a routed layout.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.25 ns | +29.0 ps worst slack, top at detailed placement; lane +196.7 ps | flow, commit fbdd904 (`runs/top_placement.rst`) |
+| core clock, setup at SS | 1.25 ns | top +0.1 ps after the clock tree (+31.6 ps placed); lane +181.6 ps signed off | flow, commit 325d15c (`runs/top_clock_tree.rst`) |
+| hold at FF | 0 | top +14.3 ps after the clock tree, 1,152 hold cells | flow, commit 325d15c |
 | lane, whole sign-off run | SIGNOFF PASS | PASS: setup +181.6 ps (SS), hold +7.8 ps (FF), IR drop 0.23% against 0.5%, skew 9.5 ps | `signoff`, configuration of fad9a4a (`runs/lane_signoff.rst`) |
-| top clock tree | 350 ps insertion, 80 ps skew, no negative slack | -13.7 ps setup at SS, +10.7 ps hold at FF, insertion up to 544 ps, skew about 245 ps | flow, commit fad9a4a (`runs/top_clock_tree.rst`) |
-| row update, SRS saturated | 256 cycles (4 lanes), 512 scaled to 2 lanes | 512 cycles | bench, CI dry run on fbdd904 |
-| selection, worst subband | 2,000 cycles (4 lanes), 4,000 scaled | 2,673 cycles | bench, CI dry run on fbdd904 |
-| read latency | 4 cycles | 3 cycles | bench, CI dry run on fbdd904 |
+| clock insertion, core domain | 350 ps | free flops 312 to 369 ps, all core flops up to 399 ps at SS, estimated (over the limit) | flow, commit 325d15c |
+| clock skew, core domain | 80 ps | 57 ps over the free flops alone at SS, estimated; gated flops and SRAM pins add their feed errors (up to 65 ps late), so the whole domain is over the limit | flow, commit 325d15c |
+| top global route | no overflow | 36,270 overflowing edges in the 8 um SRAM channels; channels widened to 14 um, rerun in progress | flow, commit 325d15c (`runs/top_routing.rst`) |
+| row update, SRS saturated | 256 cycles (4 lanes), 512 scaled to 2 lanes | 512 cycles | bench, CI dry run on 52f2a0d |
+| selection, worst subband | 2,000 cycles (4 lanes), 4,000 scaled | 2,673 cycles | bench, CI dry run on 52f2a0d |
+| read latency | 4 cycles | 3 cycles | bench, CI dry run on 52f2a0d |
 | selector step loop | 14 cycles | 4 cycles (assertion in the RTL) | bench |
-| cells | about 49,000 | 74,439 top without lanes at synthesis, 10,193 a lane, 94,825 in all | flow, commit fbdd904 (`runs/sizing.rst`) |
-| starting utilization | 53%, 3:2 outline | 52.9% of a 61,389 um2 core | floorplan check |
-| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20) | `signoff --only mutants`, commit c931df2 |
-| mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20), with the lane's own bench | `signoff --only mutants`, commit c931df2 |
-| coverage | 90% lines and branches | passed | CI dry run on fbdd904 |
-| clock insertion, skew, hold buffers, SLVT share, IR drop of the top | 350 ps, 80 ps, 10%, 32%, 3% | not measured yet | needs the routed top |
+| cells | about 49,000 | 74,271 top without lanes at synthesis, 10,193 a lane; 85,019 top cells after the clock tree | flow, commit a87c596 |
+| starting utilization | 53%, 3:2 outline | 52.9% of a 61,313 um2 core, die 305.748 x 204.120 um | floorplan check, commit a87c596 |
+| hold-buffer area, SLVT share | 10%, 32% | not measured on a final layout (top clock-tree database: 7.1% and 0.6% on the first tree) | `scripts/check_layout.py` |
+| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20) | `signoff --only mutants`, CI dry run on 52f2a0d |
+| mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) with the lane's own bench; 83.3% (25 of 30) and 70% by the top's bench alone | `signoff --only mutants`, commit 325d15c (`runs/lane_mutants.rst`) |
+| coverage | 90% lines and branches | 99.71% lines, 99.30% branches | `signoff --only coverage`, commit 325d15c |
+| four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make check-xprop`, in CI |
+| IR drop of the top | 2.5% | not measured | needs the routed top |
 
 The throughput goals assume 4 lanes. The first synthesis put a lane at 10,193 cells and the top without lanes at
 75,209, so 2 lanes bring the design nearest the planned size, and the specification sets `LANES` to 2 (see the
@@ -41,41 +48,51 @@ until they are scaled by 4/`LANES`.
 ## Status
 
 Done:
-- Specification, interface specification and design review table in `doc/`.
+- Specification, interface specification and design review table in `doc/`, with the clock tree, the floorplan
+  and RTL freeze (as of commit a87c596, outline from the frozen synthesis) in the specification.
 - Python reference model (`model/`), bit-exact with the specification, with its tests and an accuracy run against
-  double precision (`runs/model_accuracy.txt`: the selected sets agree in 200 of 200 drops with users spread over
-  40 dB).
+  double precision (`runs/model_accuracy.txt`).
 - Full RTL of every unit (`rtl/`), the self-checking testbench (`tb/`) with nine runs from generated cases
-  (`tests/`), passing on the RTL and on the RTL as Yosys reads it, with coverage and mutants.
+  (`tests/`), with coverage and mutants in CI.
 - Constraints by mode for both levels (`constraints/`) and the sign-off configurations (`signoff/`).
-- The flow (`Makefile`, `flow/`): synthesis, scan, floorplan, pins, power grid and placement of both levels, and the
-  lane through clock tree, routing, GDS, LEF and one Liberty view per corner, signed off.
-- CI through global placement of the top, with early sign-off runs on both levels and the floorplan check.
+- The flow (`Makefile`, `flow/`): both levels from RTL through placement, the lane through GDS, LEF and one Liberty
+  view per corner (signed off), the top through its own clock tree (`flow/top_tree.tcl`, `flow/top_cts.tcl`), its
+  own routing stage (`flow/top_route.tcl`) and a scripted ECO stage for the routed database (`flow/top_eco.tcl`,
+  `make eco-top`).
+- The project's own checks, which `make signoff` runs after the sign-off command and each of which has refused
+  broken inputs (`make selftest`, `runs/own_checks.rst`): flat timing across both levels with insertion, skew,
+  clock-path slew and the per-macro clock table (`scripts/flat_timing.py`), hold-buffer area, SLVT share,
+  utilization, pin order and layers (`scripts/check_layout.py`), scan shift through every chain
+  (`scripts/scan_shift.py`) and the four-state simulation (`scripts/xprop_sim.py`, also in CI).
+- The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
 
 Open:
-- Top level: a clock tree that meets the plan (the first one misses setup by 13.7 ps and skew by far,
-  `runs/top_clock_tree.rst`), routing, GDS and a whole sign-off run; the project's own scripts for flat timing, scan shift,
-  four-state simulation, insertion and skew, hold-buffer area, SLVT share and clock-path slew.
-- Lane: its own bench counts as an extra bench, which a release run does not take, so a release would read the
-  lane's mutants as 25 of 30 against 26.
-- Size: the synthesized top passes the size check with 74,439 cells at 2 lanes against a ceiling of 75,000
-  (`signoff --only size`, commit d7af99e), with little margin, and the design as a whole is nearly twice the planned
-  49,000 cells.
-- RTL freeze and the final outline.
+- Top: routing on the widened channels, GDS, and a whole sign-off run in both modes; the own checks on its final
+  layout. No top figure from a routed layout exists yet.
+- Top clock tree: insertion and skew are over the specification's 350 ps and 80 ps before routing, and about 1,700
+  flop clock pins in the gated subtrees see more than 60 ps of slew at SS with estimated wires
+  (`runs/top_clock_tree.rst`). The SDC sets no clock-path transition limit, so the flat timing check reports that
+  plainly, and the sign-off's clock check judges clock-pin slew.
+- Lane: a release run judges its mutants by the top's bench alone, 25 of 30 against 26 needed. The five survivors
+  cannot be shown at the top's ports, for the reasons in `runs/lane_mutants.rst`.
+- Size: the synthesized top passes the size check with 74,271 cells at 2 lanes against a ceiling of 75,000, with
+  little margin, and the design as a whole is nearly twice the planned 49,000 cells.
 
 ## Use
 
-The project needs the tools of this machine: Yosys with read_slang, OpenROAD, Verilator, KLayout, the ASAP7 kit in
+The project needs the tools of this machine: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+KLayout, the ASAP7 kit in
 `$PDK_ROOT` and the flow platform in `$FLOW_HOME`, Python 3 with pytest, and `signoff`, the sign-off command, which
 judges every level. The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, checks the committed cases against the model, runs `signoff` on the bench with coverage
-and mutants, takes the lane through its views and the top through global placement, runs `signoff --early` on both
+It runs the model's tests, checks the committed cases against the model, runs the four-state simulation and
+`signoff` on the bench with coverage and mutants, takes the lane through its views and the top through global placement, runs `signoff --early` on both
 levels and holds them to the floorplan with `scripts/check_floorplan.py`. Other targets: `make place-lane`,
-`make route-lane`, `make views-lane`, `make place-top`, and `make accuracy` for the model's accuracy run. Builds go to
-`build/`.
+`make route-lane`, `make views-lane`, `make place-top`, `make route-top`, `make final-top`, `make eco-top`,
+`make signoff` (every level from a clean checkout to GDS, both sign-off runs, then `make checks`), `make selftest`
+and `make accuracy` for the model's accuracy run. Builds go to `build/`.
 
 | folder | contents |
 | --- | --- |
@@ -87,4 +104,5 @@ levels and holds them to the floorplan with `scripts/check_floorplan.py`. Other 
 | `flow/`, `Makefile` | synthesis and physical flow |
 | `signoff/` | locked limits, configurations, pending items |
 | `runs/` | run table, run records, pictures |
-| `scripts/` | floorplan and scan target check, power source points |
+| `scripts/` | the project's own checks, pin-order record, power source points |
+| `tests/checks/` | self-tests of the own checks on broken inputs |
