@@ -273,6 +273,14 @@ def find_macro(block, pattern):
     return found[0]
 
 
+def channel_blocked(block, west, east):
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        if blockage.isSoft() and microns(block, box.xMin()) <= west + 0.01 and microns(block, box.xMax()) >= east - 0.01:
+            return True
+    return False
+
+
 def check_macros(level, block):
     if level != TOP:
         return
@@ -294,8 +302,10 @@ def check_macros(level, block):
             fail(f"{pair_names} are not mirrored")
         if pin_side(block, west) != "east" or pin_side(block, east) != "west":
             fail(f"the pins of {pair_names} do not face their shared channel")
-        if not 4.0 <= channel <= 12.0:
+        if not 12.0 <= channel <= 16.0:
             fail(f"the channel between {pair_names} is {channel:.1f} um wide")
+        if not channel_blocked(block, boxes[2 * pair][2], boxes[2 * pair + 1][0]):
+            fail(f"no soft placement blockage covers the channel between {pair_names}")
     gram_west, gram_top = boxes[8][0], boxes[8][3]
     for name in ["u_factor[%d]." % index for index in range(4)] + ["u_norm."]:
         inst = find_macro(block, name)
