@@ -72,12 +72,31 @@ typical-only views, so top-level figures are estimates.
      -
      - not routed
      - 61,389 (11,634)
+   * - top, frozen RTL, 3:2 die, own tree stages, ``325d15c``
+     - ``top_clock_tree.rst``
+     - clock tree; global route trial
+     - +0.1
+     - 0
+     - +14.3
+     - 36,270 edges
+     - not routed
+     - 61,313 (11,784)
+   * - top, 14 um channels under soft blockages, ``05694d8``
+     - ``top_routing.rst``
+     - clock tree; global route stopped
+     - +1.7
+     - 0
+     - +11.9
+     - 24,205 edges (trial)
+     - not routed
+     - 61,313 (11,786)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote, which the check ``record`` compares
-against. Its first whole run on the lane is ``lane_signoff.rst``.
+against. Its first whole run on the lane is ``lane_signoff.rst``. The lane's mutants by the top's bench alone are in
+``lane_mutants.rst``, and the self-tests of the project's own checks in ``own_checks.rst``.
 
 Run times
 ---------

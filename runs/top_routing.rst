@@ -45,5 +45,66 @@ Change
   after 20 congestion passes go to the detailed router, whose violation count is the judge. The lane keeps its
   signed-off stage.
 
-These changes need a new floorplan and placement, from which the tree and routing are built again. The results of
-that run are not in this record yet.
+Second run
+----------
+
+The floorplan, placement and tree were built again on commit 05694d8. The channels are now empty but for repair
+buffers (``runs/whistler_csi_place.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8 um channels
+     - 14 um channels
+   * - setup at SS, placed
+     - +31.6 ps
+     - +16.3 ps
+   * - setup, hold after the clock tree
+     - +0.1 ps, +14.3 ps
+     - +1.7 ps, +11.9 ps
+   * - hold cells of the clock-tree stage
+     - 1,152
+     - 5,342
+   * - free flops of ``core_clk`` at SS
+     - 312 to 369 ps, mean 339
+     - 319 to 390 ps, mean 350
+   * - gates within 10 ps of their target
+     - 78 of 110
+     - 71 of 109
+   * - SRAM clock pins more than 30 ps late
+     - 8 of 21
+     - 11 of 21
+   * - cells after the clock tree
+     - 85,019
+     - 85,917
+
+The hold cells grew fourfold, because the SRAM inputs now reach their pins across a wider channel from logic north
+of the row, and the SRAM clock pins come later than their 25 ps lead.
+
+Global routing with ``flow/top_route.tcl`` was still in its congestion passes after 33 passes and about 30 minutes,
+and was stopped there, before detailed routing. A trial of the same global route with two congestion passes on
+the same database gave::
+
+   M2             1203927        325346           27.02%             6 /  1 / 2670
+   M3             1508997        461658           30.59%             1 /  6 / 4199
+   M4             1188805        278761           23.45%             8 /  1 / 7395
+   M5             1344366        265961           19.78%             1 /  4 / 1287
+   M6             1084442        405022           37.35%             5 /  1 / 8465
+   M7             1096813         91293            8.32%             1 /  4 / 189
+   Total          7427350       1828041           24.61%            22 / 17 / 24205
+
+The overflow fell by a third and moved west, in the same bins as above::
+
+       0     9   352   167   263    44     0     0     0     0     0
+       0   105  1545   935   896    14     0     2    12     0     0
+       2  1261  1718  1517   666   735     1     0     1     0     0
+      26  1030  3091  2957  1225   229     0     0     0     3     0
+     178   812  1976     8    77    19     0     0     0    30     0
+     316   600  1365     2     7     0     0     0     0     9     0
+
+It now lies over the ingest west of the row, over the first two channels and above the west channel macros, where
+the ingest's 1,024 write-data bits and the channel store's read data meet the pins of the eight channel macros. The
+east half of the die has almost none, and M7 carries 8% of its capacity. Not tried yet: routing the wide buses on
+M6 and M7 by layer assignment, a placement density below 0.60 over the ingest, and moving the ingest north of the
+row's middle so that its write data fans out both ways.

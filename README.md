@@ -10,9 +10,9 @@ as one top level, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane,
 ![Placed top level](runs/whistler_csi_place.png)
 
 The design is **not signed off**. The hardened lane gives SIGNOFF PASS (`runs/lane_signoff.rst`). The RTL is frozen
-and the top's outline is fixed (a 3:2 die of 305.748 x 204.120 um). The top has a clock tree of its own design and
-is being routed again after its first global route overflowed in the SRAM channels (`runs/top_routing.rst`). It
-has no GDS and no whole sign-off run yet. The open items are listed below and in `signoff/pending`.
+and the top's outline is fixed (a 3:2 die of 305.748 x 204.120 um). The top has a clock tree of its own design, but
+its global route still overflows over the ingest and the west SRAM channels after the channels were widened and
+kept free of logic (`runs/top_routing.rst`). It has no routed layout, no GDS and no whole sign-off run yet. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,17 +21,17 @@ flow stages at SS with estimated wires, not from a routed layout.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.25 ns | top +0.1 ps after the clock tree (+31.6 ps placed); lane +181.6 ps signed off | flow, commit 325d15c (`runs/top_clock_tree.rst`) |
-| hold at FF | 0 | top +14.3 ps after the clock tree, 1,152 hold cells | flow, commit 325d15c |
+| core clock, setup at SS | 1.25 ns | top +1.7 ps after the clock tree (+16.3 ps placed); lane +181.6 ps signed off | flow, commit 05694d8 (`runs/top_routing.rst`) |
+| hold at FF | 0 | top +11.9 ps after the clock tree, 5,342 hold cells | flow, commit 05694d8 |
 | lane, whole sign-off run | SIGNOFF PASS | PASS: setup +181.6 ps (SS), hold +7.8 ps (FF), IR drop 0.23% against 0.5%, skew 9.5 ps | `signoff`, configuration of fad9a4a (`runs/lane_signoff.rst`) |
-| clock insertion, core domain | 350 ps | free flops 312 to 369 ps, all core flops up to 399 ps at SS, estimated (over the limit) | flow, commit 325d15c |
-| clock skew, core domain | 80 ps | 57 ps over the free flops alone at SS, estimated; gated flops and SRAM pins add their feed errors (up to 65 ps late), so the whole domain is over the limit | flow, commit 325d15c |
-| top global route | no overflow | 36,270 overflowing edges in the 8 um SRAM channels; channels widened to 14 um, rerun in progress | flow, commit 325d15c (`runs/top_routing.rst`) |
+| clock insertion, core domain | 350 ps | free flops 319 to 390 ps, all core flops up to 408 ps at SS, estimated (over the limit) | flow, commit 05694d8 |
+| clock skew, core domain | 80 ps | 71 ps over the free flops alone at SS, estimated; gated flops and SRAM pins add their feed errors (12 gates and 11 SRAM pins more than 30 ps late), so the whole domain is over the limit | flow, commit 05694d8 |
+| top global route | no overflow | 36,270 overflowing edges with 8 um SRAM channels (commit 325d15c); 24,205 with 14 um channels under soft blockages, in a two-pass trial, over the ingest and the west channels; not routed | flow, commit 05694d8 (`runs/top_routing.rst`) |
 | row update, SRS saturated | 256 cycles (4 lanes), 512 scaled to 2 lanes | 512 cycles | bench, CI dry run on 52f2a0d |
 | selection, worst subband | 2,000 cycles (4 lanes), 4,000 scaled | 2,673 cycles | bench, CI dry run on 52f2a0d |
 | read latency | 4 cycles | 3 cycles | bench, CI dry run on 52f2a0d |
 | selector step loop | 14 cycles | 4 cycles (assertion in the RTL) | bench |
-| cells | about 49,000 | 74,271 top without lanes at synthesis, 10,193 a lane; 85,019 top cells after the clock tree | flow, commit a87c596 |
+| cells | about 49,000 | 74,271 top without lanes at synthesis, 10,193 a lane; 85,917 top cells after the clock tree | flow, commits a87c596 and 05694d8 |
 | starting utilization | 53%, 3:2 outline | 52.9% of a 61,313 um2 core, die 305.748 x 204.120 um | floorplan check, commit a87c596 |
 | hold-buffer area, SLVT share | 10%, 32% | not measured on a final layout (top clock-tree database: 7.1% and 0.6% on the first tree) | `scripts/check_layout.py` |
 | mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20) | `signoff --only mutants`, CI dry run on 52f2a0d |
@@ -67,8 +67,10 @@ Done:
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
 
 Open:
-- Top: routing on the widened channels, GDS, and a whole sign-off run in both modes; the own checks on its final
-  layout. No top figure from a routed layout exists yet.
+- Top: a global route without overflow (24,205 overflowing edges remain over the ingest and the west channels,
+  `runs/top_routing.rst`), detailed routing, GDS, a whole sign-off run in both modes, and the own checks on its
+  final layout. No top figure from a routed layout exists yet, and the ECO stage has not been run.
+- Scan: the chains were stitched by place into 16, of 330 (ring domain) to 789 elements, not balanced.
 - Top clock tree: insertion and skew are over the specification's 350 ps and 80 ps before routing, and about 1,700
   flop clock pins in the gated subtrees see more than 60 ps of slew at SS with estimated wires
   (`runs/top_clock_tree.rst`). The SDC sets no clock-path transition limit, so the flat timing check reports that
