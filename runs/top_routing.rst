@@ -103,8 +103,9 @@ The overflow fell by a third and moved west, in the same bins as above::
      178   812  1976     8    77    19     0     0     0    30     0
      316   600  1365     2     7     0     0     0     0     9     0
 
-It now lies over the ingest west of the row, over the first two channels and above the west channel macros, where
-the ingest's 1,024 write-data bits and the channel store's read data meet the pins of the eight channel macros. The
-east half of the die has almost none, and M7 carries 8% of its capacity. Not tried yet: routing the wide buses on
-M6 and M7 by layer assignment, a placement density below 0.60 over the ingest, and moving the ingest north of the
-row's middle so that its write data fans out both ways.
+It now lies over the ingest west of the row, over the first two channels and above the west channel macros, where the
+ingest's 1,024 write-data bits and the channel store's read data meet the pins of the eight channel macros. The east
+half of the die has almost none, and M7 carries 8% of its capacity. A third trial with a 5% margin on every layer,
+also two passes, left 10,866 edges, so the margin, rather than the demand, decides much of the overflow there. Not
+tried yet: routing the wide buses on M6 and M7 by layer assignment, a placement density below 0.60 over the ingest,
+and moving the ingest north of the row's middle so that its write data fans out both ways.

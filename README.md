@@ -26,7 +26,7 @@ flow stages at SS with estimated wires, not from a routed layout.
 | lane, whole sign-off run | SIGNOFF PASS | PASS: setup +181.6 ps (SS), hold +7.8 ps (FF), IR drop 0.23% against 0.5%, skew 9.5 ps | `signoff`, configuration of fad9a4a (`runs/lane_signoff.rst`) |
 | clock insertion, core domain | 350 ps | free flops 319 to 390 ps, all core flops up to 408 ps at SS, estimated (over the limit) | flow, commit 05694d8 |
 | clock skew, core domain | 80 ps | 71 ps over the free flops alone at SS, estimated; gated flops and SRAM pins add their feed errors (12 gates and 11 SRAM pins more than 30 ps late), so the whole domain is over the limit | flow, commit 05694d8 |
-| top global route | no overflow | 36,270 overflowing edges with 8 um SRAM channels (commit 325d15c); 24,205 with 14 um channels under soft blockages, in a two-pass trial, over the ingest and the west channels; not routed | flow, commit 05694d8 (`runs/top_routing.rst`) |
+| top global route | no overflow | 36,270 overflowing edges with 8 um SRAM channels (commit 325d15c); 24,205 with 14 um channels under soft blockages and 10,866 with a 5% margin, in two-pass trials, over the ingest and the west channels; not routed | flow, commit 05694d8 (`runs/top_routing.rst`) |
 | row update, SRS saturated | 256 cycles (4 lanes), 512 scaled to 2 lanes | 512 cycles | bench, CI dry run on 52f2a0d |
 | selection, worst subband | 2,000 cycles (4 lanes), 4,000 scaled | 2,673 cycles | bench, CI dry run on 52f2a0d |
 | read latency | 4 cycles | 3 cycles | bench, CI dry run on 52f2a0d |
