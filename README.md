@@ -65,6 +65,8 @@ Done:
   utilization, pin order and layers (`scripts/check_layout.py`), scan shift through every chain
   (`scripts/scan_shift.py`) and the four-state simulation (`scripts/xprop_sim.py`, also in CI).
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 6df3cf8: 9 steps in
+  26.8 minutes. Later commits change only the README and `runs/`.
 
 Open:
 - Top: a global route without overflow (24,205 overflowing edges remain over the ingest and the west channels,
