@@ -437,11 +437,15 @@ Floorplan
 * The twelve 256 x 128 macros sit in one row along the south edge, west to east ``u_chan[0..7]`` and then
   ``u_gram[0..3]``. They are paired, one of each pair mirrored, so that the pins of a pair face a shared channel of
   14 um, which a soft blockage keeps free of logic for the pins' wires and hold buffers. With 8 um channels filled
-  by the placer, global routing overflowed there. Macros block M1 to M4 only, so south-edge pins cross them on M5
-  and M7.
+  by the placer, global routing overflowed there. The strips between the row's ends and the core's edges are kept
+  the same way. Macros block M1 to M4 only, so south-edge pins cross them on M5 and M7.
 * North of the row, the ingest datapath sits above the west channel macros, the lanes side by side above the middle
   of the row where the two operand halves meet, and the tracker and selector east of them, with ``u_factor[0..3]``
   and ``u_norm`` above the Gram macros. The ring node sits in the north-west near its pins.
+* The lanes stand 36 um north of the row. Where they stood 6 um above it, the wires of the two channels under them
+  and of the south pins had to turn east or west in that gap, and global routing overflowed there; in the band
+  below them those wires now spread among the ingest's and channel store's cells. Global placement aims at a density
+  of 0.45, near the logic band's own utilization, so that cells are not packed into part of the band.
 * Power uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh. Supply points on M9 follow a bump
   grid of about 50 um, each bump given as points along the M9 straps under a pad of about 16 um.
 

@@ -82,6 +82,15 @@ def main():
         blockage.setSoft()
         print(f"macros: soft blockage over the channel at x {west.xMax() / dbu:.3f}")
 
+    # The strips between the row's ends and the core's edges are too narrow
+    # for logic: the placer packed the ingest there, far from its loads, and
+    # its wires crowded the west end of the row. They too keep only buffers.
+    for west, east in ((core.xMin(), boxes[0].xMin()), (boxes[-1].xMax(), core.xMax())):
+        if east > west:
+            blockage = odb.dbBlockage_create(block, west, core.yMin(), east, row_top)
+            blockage.setSoft()
+            print(f"macros: soft blockage over the strip at x {west / dbu:.3f}")
+
     # LANES
     # The lanes stand side by side above the point where the west and east
     # halves of the channel macros meet, since both operand halves end there.

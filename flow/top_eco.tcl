@@ -1,5 +1,5 @@
 source flow/open.tcl
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # PARASITICS

@@ -9,7 +9,7 @@ set core_aspect 1.5
 set core_margin 1.08
 set sram_channel 14.0
 set lane_gap 4.0
-set lane_row_gap 6.0
+set lane_row_gap 36.0
 set small_macro_gap 6.0
 set small_macro_row_gap 6.0
 set macro_halo 1.08
@@ -18,7 +18,7 @@ set tap_distance 25
 # PLACEMENT
 set signal_layers M2-M7
 set global_route_adjustment 0.25
-set place_density 0.60
+set place_density 0.45
 set setup_margin 0.0
 set hold_margin 10
 
@@ -48,6 +48,7 @@ set clock_hold_margin 15
 set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
 # ROUTING
+set clock_layers M5-M7
 set top_route_adjustment 0.15
 set eco_setup_margin 0.0
 set eco_hold_margin 5
