@@ -1,3 +1,4 @@
+import math
 import re
 import sys
 
@@ -101,8 +102,19 @@ def main():
     span = len(lanes) * lane_width + (len(lanes) - 1) * lane_gap
     x = middle - span // 2
     lane_y = row_top + um(setting["lane_row_gap"])
+    # A lane's pins sit on its own tracks, which start where the top's do, so
+    # its origin goes on a common multiple of the site and of the vertical
+    # tracks of its pin layers. Off their tracks by half a pitch, two M5 pins
+    # had no access point in detailed routing.
+    step = site_width
+    for layer in ("M3", "M5"):
+        grid = block.findTrackGrid(tech.getDB().getTech().findLayer(layer))
+        step = math.lcm(step, grid.getGridPatternX(0)[2])
     for inst in lanes:
+        x = round(x / step) * step
         box = place(inst, x, lane_y, "R0")
+        if box.xMin() % step:
+            sys.exit(f"macros: {inst.getName()} is off the tracks of its pins")
         x = box.xMax() + lane_gap
     lanes_east = box.xMax()
 

@@ -26,6 +26,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set report_stage 5_grt
 source flow/report.tcl
+write_db $level_dir/5_grt.odb
 
 # FILL
 filler_placement $fill_cells
