@@ -45,9 +45,18 @@ def main():
     site_width = block.getRows()[0].getSite().getWidth()
     row_height = block.getRows()[0].getSite().getHeight()
 
+    # The SRAMs' M4 pins lie at two phases of the M4 pitch (0 and 36 nm past a
+    # track, counted from the macro's origin). Detailed routing found no path
+    # to a pin a quarter pitch off its track, so a macro's origin goes on a
+    # common multiple of the M4 pitch and of a row pair (2.16 um), which puts
+    # the first phase on the tracks.
+    layers = tech.getDB().getTech()
+    m4 = block.findTrackGrid(layers.findLayer("M4")).getGridPatternY(0)[2]
+    y_step = math.lcm(2 * row_height, m4)
+
     def on_grid(x, y):
         x = core.xMin() + round((x - core.xMin()) / site_width) * site_width
-        y = core.yMin() + round((y - core.yMin()) / (2 * row_height)) * 2 * row_height
+        y = -(-y // y_step) * y_step
         return x, y
 
     def place(inst, x, y, orient):
@@ -108,7 +117,7 @@ def main():
     # had no access point in detailed routing.
     step = site_width
     for layer in ("M3", "M5"):
-        grid = block.findTrackGrid(tech.getDB().getTech().findLayer(layer))
+        grid = block.findTrackGrid(layers.findLayer(layer))
         step = math.lcm(step, grid.getGridPatternX(0)[2])
     for inst in lanes:
         x = round(x / step) * step

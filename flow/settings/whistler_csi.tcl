@@ -10,7 +10,7 @@ set core_margin 1.08
 set sram_channel 14.0
 set lane_gap 4.0
 set lane_row_gap 36.0
-set small_macro_gap 6.0
+set small_macro_gap 10.0
 set small_macro_row_gap 6.0
 set macro_halo 1.08
 set tap_distance 25
