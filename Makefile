@@ -189,12 +189,19 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/4_1_tree.odb FORCE
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/4_1_tree.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/top_cts.tcl
 
-$(TOP_DIR)/route.sum: $(TOP_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_route.tcl flow/report.tcl \
+$(TOP_DIR)/grt.sum: $(TOP_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_grt.tcl flow/report.tcl \
+	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/5_grt.odb: $(TOP_DIR)/grt.sum
+	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/4_cts.odb flow/run.sh $(TOP_DIR)/logs/5_grt.log $(OPENROAD) flow/top_grt.tcl
+
+$(TOP_DIR)/route.sum: $(TOP_DIR)/5_grt.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_route.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
-	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/4_cts.odb flow/run.sh $(TOP_DIR)/logs/5_route.log $(OPENROAD) flow/top_route.tcl
+	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_grt.odb flow/run.sh $(TOP_DIR)/logs/5_route.log $(OPENROAD) flow/top_route.tcl
 
 # TOP ECO
 # The last misses are repaired on the routed and extracted layout. The final

@@ -10,30 +10,30 @@ as one top level, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane,
 ![Placed top level](runs/whistler_csi_place.png)
 
 The design is **not signed off**. The hardened lane gives SIGNOFF PASS (`runs/lane_signoff.rst`). The RTL is frozen
-and the top's outline is fixed (a 3:2 die of 305.748 x 204.120 um). The top has a clock tree of its own design, but
-its global route still overflows over the ingest and the west SRAM channels after the channels were widened and
-kept free of logic (`runs/top_routing.rst`). It has no routed layout, no GDS and no whole sign-off run yet. The open items are listed below and in `signoff/pending`.
+and the top's outline is fixed (a 3:2 die of 305.748 x 204.120 um). The top's global route now ends without overflow,
+after the lanes were moved 36 um north of the SRAM row and the clock nets were held to M5 to M7
+(`runs/top_routing.rst`). STATE_OF_ROUTE The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commit given there. The top's figures are from its
-flow stages at SS with estimated wires, not from a routed layout.
+flow stages, with estimated or globally routed wires, not from a detailed-routed layout.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.25 ns | top +1.7 ps after the clock tree (+16.3 ps placed); lane +181.6 ps signed off | flow, commit 05694d8 (`runs/top_routing.rst`) |
-| hold at FF | 0 | top +11.9 ps after the clock tree, 5,342 hold cells | flow, commit 05694d8 |
+| core clock, setup at SS | 1.25 ns | top 0.0 ps after global routing and its repair (+1.3 ps after the clock tree, +23.2 ps placed); lane +181.6 ps signed off | flow, commit 7877af4 (`runs/top_routing.rst`) |
+| hold at FF | 0 | top -0.9 ps after global routing and its repair (+14.0 ps after the clock tree), 7,865 + 192 hold cells | flow, commit 7877af4 |
 | lane, whole sign-off run | SIGNOFF PASS | PASS: setup +181.6 ps (SS), hold +7.8 ps (FF), IR drop 0.23% against 0.5%, skew 9.5 ps | `signoff`, configuration of fad9a4a (`runs/lane_signoff.rst`) |
-| clock insertion, core domain | 350 ps | free flops 319 to 390 ps, all core flops up to 408 ps at SS, estimated (over the limit) | flow, commit 05694d8 |
-| clock skew, core domain | 80 ps | 71 ps over the free flops alone at SS, estimated; gated flops and SRAM pins add their feed errors (12 gates and 11 SRAM pins more than 30 ps late), so the whole domain is over the limit | flow, commit 05694d8 |
-| top global route | no overflow | 36,270 overflowing edges with 8 um SRAM channels (commit 325d15c); 24,205 with 14 um channels under soft blockages and 10,866 with a 5% margin, in two-pass trials, over the ingest and the west channels; not routed | flow, commit 05694d8 (`runs/top_routing.rst`) |
+| clock insertion, core domain | 350 ps | free flops 321 to 351 ps, all core flops up to 390 ps at SS, estimated wires (over the limit) | flow, commit 7877af4 |
+| clock skew, core domain | 80 ps | 31 ps over the free flops alone at SS, estimated; gated flops and SRAM pins add their feed errors, and the whole domain spreads over more than 80 ps | flow, commit 7877af4 |
+| top global route | no overflow | none, after 15 congestion passes with a 15% margin (24,205 overflowing edges in a two-pass trial before the lanes moved) | flow, commit 7877af4 (`runs/top_routing.rst`) |
 | row update, SRS saturated | 256 cycles (4 lanes), 512 scaled to 2 lanes | 512 cycles | bench, CI dry run on 52f2a0d |
 | selection, worst subband | 2,000 cycles (4 lanes), 4,000 scaled | 2,673 cycles | bench, CI dry run on 52f2a0d |
 | read latency | 4 cycles | 3 cycles | bench, CI dry run on 52f2a0d |
 | selector step loop | 14 cycles | 4 cycles (assertion in the RTL) | bench |
-| cells | about 49,000 | 74,271 top without lanes at synthesis, 10,193 a lane; 85,917 top cells after the clock tree | flow, commits a87c596 and 05694d8 |
+| cells | about 49,000 | 74,271 top without lanes at synthesis, 10,193 a lane; 85,381 top cells after global routing and its repair | flow, commits a87c596 and 7877af4 |
 | starting utilization | 53%, 3:2 outline | 52.9% of a 61,313 um2 core, die 305.748 x 204.120 um | floorplan check, commit a87c596 |
-| hold-buffer area, SLVT share | 10%, 32% | not measured on a final layout (top clock-tree database: 7.1% and 0.6% on the first tree) | `scripts/check_layout.py` |
+| hold-buffer area, SLVT share | 10%, 32% | not measured on a final layout (6.8% and 2.7% after the clock tree of commit 3719e61) | `scripts/check_layout.py`; flow |
 | mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20) | `signoff --only mutants`, CI dry run on 52f2a0d |
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) with the lane's own bench; 83.3% (25 of 30) and 70% by the top's bench alone | `signoff --only mutants`, commit 325d15c (`runs/lane_mutants.rst`) |
 | coverage | 90% lines and branches | 99.71% lines, 99.30% branches | `signoff --only coverage`, commit 325d15c |
@@ -57,7 +57,8 @@ Done:
 - Constraints by mode for both levels (`constraints/`) and the sign-off configurations (`signoff/`).
 - The flow (`Makefile`, `flow/`): both levels from RTL through placement, the lane through GDS, LEF and one Liberty
   view per corner (signed off), the top through its own clock tree (`flow/top_tree.tcl`, `flow/top_cts.tcl`), its
-  own routing stage (`flow/top_route.tcl`) and a scripted ECO stage for the routed database (`flow/top_eco.tcl`,
+  own global-route stage with its repair (`flow/top_grt.tcl`, saved as `5_grt.odb`), a detailed-route stage that
+  starts from that database (`flow/top_route.tcl`) and a scripted ECO stage for the routed database (`flow/top_eco.tcl`,
   `make eco-top`).
 - The project's own checks, which `make signoff` runs after the sign-off command and each of which has refused
   broken inputs (`make selftest`, `runs/own_checks.rst`): flat timing across both levels with insertion, skew,
@@ -65,14 +66,14 @@ Done:
   utilization, pin order and layers (`scripts/check_layout.py`), scan shift through every chain
   (`scripts/scan_shift.py`) and the four-state simulation (`scripts/xprop_sim.py`, also in CI).
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
-- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 6df3cf8: 9 steps in
-  26.8 minutes. Later commits change only the README and `runs/`.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 7877af4: 9 steps in
+  about 32 minutes, beside a detailed route on the same machine. Later commits change only the README, `runs/` and
+  `signoff/pending`.
 
 Open:
-- Top: a global route without overflow (24,205 overflowing edges remain over the ingest and the west channels,
-  `runs/top_routing.rst`), detailed routing, GDS, a whole sign-off run in both modes, and the own checks on its
-  final layout. No top figure from a routed layout exists yet, and the ECO stage has not been run.
-- Scan: the chains were stitched by place into 16, of 330 (ring domain) to 789 elements, not balanced.
+- OPEN_TOP_ITEM
+- Scan: 16 chains stitched by place, 15 in the core domain of 683 to 790 flops and the ring domain's of 330 flops;
+  they are not balanced further.
 - Top clock tree: insertion and skew are over the specification's 350 ps and 80 ps before routing, and about 1,700
   flop clock pins in the gated subtrees see more than 60 ps of slew at SS with estimated wires
   (`runs/top_clock_tree.rst`). The SDC sets no clock-path transition limit, so the flat timing check reports that
