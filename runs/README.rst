@@ -90,6 +90,15 @@ typical-only views, so top-level figures are estimates.
      - 24,205 edges (trial)
      - not routed
      - 61,313 (11,786)
+   * - top, lanes 36 um up, clocks on M5 to M7, macros on M4 tracks, ``7877af4``
+     - ``top_routing.rst``
+     - global route and repair; detailed route stopped at 41 violations
+     - 0.0
+     - 0
+     - -0.9
+     - 0
+     - 41 (pass 9, not written)
+     - 61,313 (11,808)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
@@ -127,7 +136,7 @@ from the wall time of a make run that held the stage, before the flow kept per-s
      - 1,500, failed (stock), 432
    * - routing (global, repair, fill, detailed)
      - 261
-     -
+     - about 900 to global route and repair; detailed route stopped after about 7,200
    * - extraction, netlist, GDS and three Liberty views
      - 54
      -

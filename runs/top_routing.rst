@@ -109,3 +109,184 @@ half of the die has almost none, and M7 carries 8% of its capacity. A third tria
 also two passes, left 10,866 edges, so the margin, rather than the demand, decides much of the overflow there. Not
 tried yet: routing the wide buses on M6 and M7 by layer assignment, a placement density below 0.60 over the ingest,
 and moving the ingest north of the row's middle so that its write data fans out both ways.
+
+Third run
+---------
+
+The cause lay in the floorplan. The lanes stood 6 um above the row, over the channels at x 75 and 122 um, and over
+the south pins of the ingest and the read port. Those wires met the lanes' edge right above the row and had to turn
+east or west in the 6 um gap, which the placer had also filled with the ingest. The 10 um strips at the row's two
+ends held ingest cells as well, far from their loads. Global placement aimed at a density of 0.60, while the logic
+band's own utilization is about 40%, so the cells were packed into part of the band.
+
+Changes, in commit 3719e61:
+
+- The lanes stand 36 um north of the row (``lane_row_gap``), still side by side above its middle.
+- The strips at the row's ends are under soft blockages, like the channels.
+- Global placement aims at a density of 0.45.
+
+The floorplan, placement and tree were built again. Two-pass global-route trials with the 15% margin gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - lanes 6 um up, density 0.60
+     - lanes 28 um up, density 0.50
+     - lanes 36 um up, density 0.45
+   * - placed
+     - not run
+     - 4,197
+     - 176
+   * - after the clock tree
+     - 24,205
+     - not run
+     - 549
+
+The last column was taken. Its placement met setup at SS by +15.9 ps; after the tree, setup was -0.9 ps and hold
++12.6 ps, with 85,214 cells, 7,904 of them hold buffers from the tree stage.
+
+Clock wires
+-----------
+
+In the route stage's global route, with the clock nets held to M5 to M7 and no overflow left after 14 passes, hold at
+FF read -261 ps on 2,608 endpoints. The worst path was captured behind a gate whose early feed net, 352 um long, had
+been routed 121 um on M2 and 46 um on M3: the gate's clock came 300 ps later than the tree had planned with M5 wires.
+Trials on the tree's database, comparing each clock pin's early arrival at FF with its figure before global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - median change
+     - 99th percentile
+     - largest
+     - worst hold
+   * - clock nets on M2 to M7, two passes
+     - +52 ps
+     - +102 ps
+     - +104 ps
+     - -63.4 ps
+   * - clock nets on M5 to M7, two passes
+     - +6 ps
+     - +30 ps
+     - +32 ps
+     - -18.2 ps
+   * - clock nets on M5 to M7, five passes
+     - +5 ps
+     - +57 ps
+     - +59 ps
+     - -43.9 ps
+   * - clock nets on M5 to M7, 20 passes, resistance weighed
+     - -10 ps
+     - +1 ps
+     - +3 ps
+     - -11.0 ps
+
+So the congestion passes move clock nets down to M2 to M4 even with a clock layer range, unless the router weighs
+each layer's resistance (``-resistance_aware``). ``flow/top_route.tcl`` now holds clock nets to M5 to M7
+(``clock_layers``) and routes with that weighting; the clock wires then lie mostly on M6 and M7.
+
+Pin access
+----------
+
+The first detailed route on this floorplan stopped in pin access (DRT-0073, no access point) on ``in_a[0]`` of
+both lanes. A lane's pins sit on its own tracks, which start at the same offsets as the top's, and the lanes' origins
+(x 56.376 and 107.460 um) lay half an M5 pitch off the top's M5 tracks. ``flow/macros.py`` now puts each lane on a
+common multiple of the site and of the M3 and M5 pitches (0.432 um: x 56.160 and 107.136 um), and a pin-access run
+on the new placement found an access point for every macro pin. The route stage also saves its database after the
+repair that follows global routing (``5_grt.odb``), so that detailed routing can be run again alone.
+
+Fourth run
+----------
+
+The floorplan, placement and tree were built again on commit 33de324 (THREADS 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - cells
+   * - placed
+     - +8.9 ps
+     - -5.2 ps (ideal clocks)
+     - 73,968
+   * - after the clock tree (8,551 hold buffers)
+     - -0.2 ps
+     - +14.6 ps
+     - 85,073
+   * - globally routed and repaired (``5_grt``)
+     - +0.4 ps
+     - +2.9 ps
+     - 85,406
+
+Global routing ended without overflow (usage 30% on M2, 31% on M3, 24% on M4, 5% on M7). Its repair met setup
+with 52 buffers and 31 cells resized, and hold with 283 more hold buffers.
+
+Detailed routing, first attempt
+-------------------------------
+
+Detailed routing of that database stopped in its first pass (DRT-0255, no path found for ``net9641``) at the
+``wd_in[9]`` pin of ``u_norm``, on that macro's west edge in the 6 um gap beside ``u_factor[3]``, and its memory had
+grown to 36 GB at 20% of the pass. The SRAMs' M4 pins lie at two phases of the M4 pitch (0 and 36 nm past a track,
+counted from the macro's origin); with the macro at y 91.26 um, that pin lay 12 nm off its track, and the gap also
+held a pair of core straps with their via stacks. Changes:
+
+- ``flow/macros.py`` puts every macro's origin on a multiple of 2.16 um, a common multiple of the M4 pitch and of
+  a row pair, so that the pins of the first phase lie on tracks. The SRAM row moves from y 1.08 to 2.16 um.
+- The factor and norm macros stand 10 um apart (``small_macro_gap``, from 6 um).
+
+Fifth run
+---------
+
+Built again on commit 7877af4 (THREADS 8). The placement picture is ``runs/whistler_csi_place.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - cells
+   * - placed
+     - +23.2 ps
+     - -2.5 ps (ideal clocks)
+     - 74,707
+   * - after the clock tree (7,865 hold buffers)
+     - +1.3 ps
+     - +14.0 ps
+     - 85,098
+   * - globally routed and repaired (``5_grt``)
+     - 0.0 ps
+     - -0.9 ps
+     - 85,381
+
+Global routing ended without overflow after 15 congestion passes (usage 32% on M2, 33% on M3, 23% on M4, 6% on M7).
+Its repair met setup with 93 buffers and 55 cells resized; hold repair with a 10 ps margin (192 hold buffers) left
+-0.9 ps once the changed nets were routed again. Detailed routing on 8 threads held about 38 GB; its first pass ended
+with 31,167 violations after 25 minutes and its second with 6,378.
+
+Detailed routing of the fifth run went on::
+
+   pass   violations
+   0      31,167
+   1       6,378
+   2       4,966
+   3         583
+   4         235
+   5         104
+   6          54
+   7          43
+   8          41
+   9          41
+
+After pass 6 each pass ran on one thread for about six minutes. The last 41 lay on M2 to M4 (15 end-of-line
+keep-outs, 7 shorts and 6 spacing or end-of-line misses on M2; 6 on M3; 6 on M4; one cut spacing on V3). The stage was
+stopped in pass 10, about two hours after it began, as it no longer converged; it writes its database only at its
+end, so there is no routed top database, no GDS and no sign-off run of the top yet.
+
+Next: the route stage now starts from ``5_grt.odb`` (``flow/top_grt.tcl`` and ``flow/top_route.tcl``, not run as
+split stages yet). Detailed routing should end after about 10 passes and write its database, the report of the
+remaining violations should give their nets and places, and the ECO stage should mend them before the final stage.

@@ -12,7 +12,9 @@ as one top level, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane,
 The design is **not signed off**. The hardened lane gives SIGNOFF PASS (`runs/lane_signoff.rst`). The RTL is frozen
 and the top's outline is fixed (a 3:2 die of 305.748 x 204.120 um). The top's global route now ends without overflow,
 after the lanes were moved 36 um north of the SRAM row and the clock nets were held to M5 to M7
-(`runs/top_routing.rst`). STATE_OF_ROUTE The open items are listed below and in `signoff/pending`.
+(`runs/top_routing.rst`). Its detailed route came down to 41 violations in
+nine passes and then stopped converging; it was stopped, so the top has no routed database, no GDS and no whole
+sign-off run yet. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,6 +41,7 @@ flow stages, with estimated or globally routed wires, not from a detailed-routed
 | coverage | 90% lines and branches | 99.71% lines, 99.30% branches | `signoff --only coverage`, commit 325d15c |
 | four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make check-xprop`, in CI |
 | IR drop of the top | 2.5% | not measured | needs the routed top |
+| top detailed route | no violation | 41 after nine passes, then no progress; stopped before it wrote its database | flow, commit 7877af4 (`runs/top_routing.rst`) |
 
 The throughput goals assume 4 lanes. The first synthesis put a lane at 10,193 cells and the top without lanes at
 75,209, so 2 lanes bring the design nearest the planned size, and the specification sets `LANES` to 2 (see the
@@ -71,13 +74,17 @@ Done:
   `signoff/pending`.
 
 Open:
-- OPEN_TOP_ITEM
+- Top: detailed routing to zero violations (it stalled at 41 on M2 to M4 after nine passes; the route stage now
+  restarts from the saved global route), the ECO stage for the last misses, GDS, a whole sign-off run in both
+  modes, and the own checks on its final layout. No top figure from a detailed-routed layout exists yet.
+- Flow: the global-route and detailed-route stages of the top have run only as one stage (on 7877af4), not yet
+  split. Detailed routing of the top held about 40 GB on 8 threads, close to this machine's 47 GB.
 - Scan: 16 chains stitched by place, 15 in the core domain of 683 to 790 flops and the ring domain's of 330 flops;
   they are not balanced further.
 - Top clock tree: insertion and skew are over the specification's 350 ps and 80 ps before routing, and about 1,700
   flop clock pins in the gated subtrees see more than 60 ps of slew at SS with estimated wires
-  (`runs/top_clock_tree.rst`). The SDC sets no clock-path transition limit, so the flat timing check reports that
-  plainly, and the sign-off's clock check judges clock-pin slew.
+  (`runs/top_clock_tree.rst`, on an earlier placement). The SDC sets no clock-path transition limit, so the flat
+  timing check reports that plainly, and the sign-off's clock check judges clock-pin slew.
 - Lane: a release run judges its mutants by the top's bench alone, 25 of 30 against 26 needed. The five survivors
   cannot be shown at the top's ports, for the reasons in `runs/lane_mutants.rst`.
 - Size: the synthesized top passes the size check with 74,271 cells at 2 lanes against a ceiling of 75,000, with
