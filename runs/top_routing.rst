@@ -287,6 +287,7 @@ keep-outs, 7 shorts and 6 spacing or end-of-line misses on M2; 6 on M3; 6 on M4;
 stopped in pass 10, about two hours after it began, as it no longer converged; it writes its database only at its
 end, so there is no routed top database, no GDS and no sign-off run of the top yet.
 
-Next: the route stage now starts from ``5_grt.odb`` (``flow/top_grt.tcl`` and ``flow/top_route.tcl``, not run as
-split stages yet). Detailed routing should end after about 10 passes and write its database, the report of the
+Next: the route stage now starts from ``5_grt.odb`` (``flow/top_grt.tcl`` and ``flow/top_route.tcl``). Run on the
+saved ``5_grt.odb`` for a check, the split detailed-route stage read its guides from the database (as many as the
+single stage, over 800,000) and began its first pass; it was then stopped. Detailed routing should end after about 10 passes and write its database, the report of the
 remaining violations should give their nets and places, and the ECO stage should mend them before the final stage.

@@ -69,16 +69,17 @@ Done:
   utilization, pin order and layers (`scripts/check_layout.py`), scan shift through every chain
   (`scripts/scan_shift.py`) and the four-state simulation (`scripts/xprop_sim.py`, also in CI).
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
-- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 7877af4: 9 steps in
-  about 32 minutes, beside a detailed route on the same machine. Later commits change only the README, `runs/` and
-  `signoff/pending`.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 2f2f5d8: 9 steps in
+  about 30 minutes, beside other flow runs on the same machine (on 7877af4 too, in about 32). Later commits change
+  only the README and `runs/`.
 
 Open:
 - Top: detailed routing to zero violations (it stalled at 41 on M2 to M4 after nine passes; the route stage now
   restarts from the saved global route), the ECO stage for the last misses, GDS, a whole sign-off run in both
   modes, and the own checks on its final layout. No top figure from a detailed-routed layout exists yet.
-- Flow: the global-route and detailed-route stages of the top have run only as one stage (on 7877af4), not yet
-  split. Detailed routing of the top held about 40 GB on 8 threads, close to this machine's 47 GB.
+- Flow: the top's global route and detailed route ran as one stage on 7877af4. Split, the detailed-route stage was
+  run on the saved `5_grt.odb` only up to its first pass (it read the guides from the database, as many as the single
+  stage did) and then stopped. Detailed routing of the top held about 40 GB on 8 threads, close to this machine's 47 GB.
 - Scan: 16 chains stitched by place, 15 in the core domain of 683 to 790 flops and the ring domain's of 330 flops;
   they are not balanced further.
 - Top clock tree: insertion and skew are over the specification's 350 ps and 80 ps before routing, and about 1,700
