@@ -198,20 +198,23 @@ $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/grt.sum
 
 $(TOP_DIR)/route.sum: $(TOP_DIR)/5_grt.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_route.tcl \
-	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
+	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING flow/settings/$(TOP).tcl#DETAILED\ ROUTE -- "$(TOOLS)" "$(TOP_ENV)"
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_grt.odb flow/run.sh $(TOP_DIR)/logs/5_route.log $(OPENROAD) flow/top_route.tcl
 
 # TOP ECO
-# The last misses are repaired on the routed and extracted layout. The final
-# stage reads the ECO's database when asked to, for example
+# The last setup misses and the detailed router's last violations are
+# repaired on the routed and extracted layout. On the top, the ECO's detailed
+# route has so far found over a million violations in its first pass, so the
+# final stage reads the routed database unless told otherwise, for example
 # make final-top TOP_ROUTED=build/flow/whistler_csi/5_1_eco.odb
 eco-top: $(TOP_DIR)/5_1_eco.odb
 
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_eco.tcl flow/report.tcl \
-	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
+	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING flow/settings/$(TOP).tcl#DETAILED\ ROUTE \
+	  flow/settings/$(TOP).tcl#ECO -- "$(TOOLS)" "$(TOP_ENV)"
 
 $(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/eco.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_route.odb flow/run.sh $(TOP_DIR)/logs/5_1_eco.log $(OPENROAD) flow/top_eco.tcl
@@ -222,7 +225,7 @@ TOP_FINAL := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 final-top: $(TOP_FINAL)
 
 $(TOP_DIR)/final.sum: $(TOP_ROUTED) $(LANE_DIR)/6_final.gds FORCE
-	@$(STAMP) $@ $^ $(TOP_SDC) $(TOP_SCRIPTS) flow/final.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(TOP_ENV)" "$(LANE_ENV)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SCRIPTS) flow/final.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(TOP_ENV)" "$(LANE_ENV)"
 
 $(TOP_FINAL) &: $(TOP_DIR)/final.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_ROUTED) flow/run.sh $(TOP_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
@@ -233,6 +236,10 @@ $(TOP_FINAL) &: $(TOP_DIR)/final.sum
 %.png: %.odb
 	$(ODB_PYTHON) flow/picture_boxes.py $< $*.boxes > /dev/null
 	$(PYTHON_EXE) flow/picture.py $*.boxes $@
+
+# The routing layers of a GDS, for example make build/flow/whistler_csi/6_final.route.png
+%.route.png: %.gds
+	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1500
 
 # SIGNOFF
 # Every level is rebuilt from its sources, the lane first, since the top

@@ -10,5 +10,5 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $level_dir/reports/5_route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $level_dir/reports/5_route.drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 write_db $level_dir/5_route.odb

@@ -50,8 +50,6 @@ set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 # ROUTING
 set clock_layers M5-M7
 set top_route_adjustment 0.15
-set eco_setup_margin 0.0
-set eco_hold_margin 5
 
 # Each threshold voltage has its own implant, so every gap takes the fill of
 # its neighbours' flavour.
@@ -61,3 +59,19 @@ foreach vt {L R SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# DETAILED ROUTE
+# Detailed routing ends after this many passes and saves its database; the
+# violations left are mended in the ECO stage. On the floorplan of 7877af4 the
+# count fell to 54 by the seventh pass and then stalled near 41, each later
+# pass taking about six minutes on one thread.
+set droute_end_iter 8
+
+# ECO
+set eco_setup_margin 0.0
+set eco_max_rerouted 500
+# The ECO stage routes again every net of each cell within this many um of a
+# violation that detailed routing left, and widens the window by as much in
+# each further round.
+set eco_drc_window 1.0
+set eco_drc_rounds 3
