@@ -99,6 +99,15 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 41 (pass 9, not written)
      - 61,313 (11,808)
+   * - top, detailed route of that global route ended after nine passes, flow of ``4221bbb``
+     - ``top_routing.rst``, ``top_signoff.rst``
+     - GDS; whole sign-off run: SIGNOFF OPEN
+     - -31.2
+     - -102.5
+     - -16.0
+     - 0
+     - 41 (written)
+     - 61,313 (11,808)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
@@ -136,7 +145,7 @@ from the wall time of a make run that held the stage, before the flow kept per-s
      - 1,500, failed (stock), 432
    * - routing (global, repair, fill, detailed)
      - 261
-     - about 900 to global route and repair; detailed route stopped after about 7,200
+     - about 900 to global route and repair; route stage 6,010 on 12 threads (nine passes of detailed routing)
    * - extraction, netlist, GDS and three Liberty views
      - 54
-     -
+     - 171 on 12 threads (extraction, netlist and GDS)

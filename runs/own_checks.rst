@@ -43,3 +43,5 @@ Not covered by the self-tests:
 - The flat timing self-test runs on the lane alone. The join of the top's and the lanes' parasitics at the lane pins
   was judged only by the count of partly annotated nets (none), not against a flat extraction.
 - The four-state run applies both resets together and drives idle data inputs to 0, not X.
+
+The checks' first run on the top's final layout (flow of commit 4221bbb) is in ``top_signoff.rst``.

@@ -291,3 +291,41 @@ Next: the route stage now starts from ``5_grt.odb`` (``flow/top_grt.tcl`` and ``
 saved ``5_grt.odb`` for a check, the split detailed-route stage read its guides from the database (as many as the
 single stage, over 800,000) and began its first pass; it was then stopped. Detailed routing should end after about 10 passes and write its database, the report of the
 remaining violations should give their nets and places, and the ECO stage should mend them before the final stage.
+
+Sixth run: detailed route from the saved global route, and the first GDS
+------------------------------------------------------------------------
+
+The detailed-route stage ran on the ``5_grt.odb`` of the fifth run (commit 7877af4's flow, with the route split of
+2f2f5d8), on 12 threads, and ended after nine passes (``droute_end_iter`` 8, a new setting) in 1 h 37 min, at a peak
+of 43.6 GB. The counts equalled those of the fifth run pass for pass (31,167 down to 41), so a run at 12 threads
+repeats one at 8.
+
+All 41 violations lie in one spot, x 134.4 to 137.1 um and y 89.5 to 94.1 um (``reports/5_route.drc.rpt``): just
+above the north-west corner of SRAM ``u_chan[5]``, at the mouth of the channel between ``u_chan[4]`` and
+``u_chan[5]``, whose pins face each other there. The nets are read data of ``u_chan[5]`` to ``u_chan[7]``, ingest
+write data and buffers of them; within 12 x 11 um around the spot the placement holds 117 BUFx2, 65 scan flops, 51
+hold delay cells and about 140 AO22, AO32 and AO221 cells, the read multiplexers. Global routing saw no overflow
+there, and the detailed router cannot untangle it. The fix belongs to placement: fewer cells at that corner (a
+partial blockage or padding of the multiplexers), which needs a new run from placement.
+
+The ECO stage (``flow/top_eco.tcl``) was tried on the routed database three ways:
+
+- Timing repair with cells (114 hold buffers placed by the detailed placer, refill of the rows), then the
+  violations' nets within 1 um taken up (347 wires): its detailed route counted 1,467,970 violations at 40% of its
+  first pass, at 46 GB, and was stopped.
+- Setup repair by footprint-keeping resizes: the tool changed a NAND2x1 to a NAND2x2 and a hold delay cell to a
+  buffer of another flavour; the stage's own check of the swaps stopped it both times. With the delay cells held and
+  the moves limited to flavour swaps, 31 cells changed flavour and setup met (+0.3 ps); the global router took up the
+  wires of 75 nets, and with the violations' 347 nets taken up, the detailed route again counted 1,471,277
+  violations at 30% of its first pass. It was stopped.
+- The same incremental detailed route on the lane's routed database, with 20 nets taken up and the rows refilled
+  or not, stayed at one violation, so the blow-up is the top's. On the top's routed database with nothing taken up,
+  one pass of it counted 332 violations at 30%; with only the violations' 347 nets taken up (no timing repair, no
+  global route), it counted 1,473,829 at 30%. So the blow-up comes with the wires taken up on the top. Its cause is
+  not found.
+
+The final stage therefore ran on ``5_route.odb`` with the 41 violations (``make final-top``; the ECO stage is run
+by hand). Extraction at the final stage gave setup -31.2 ps at SS (8 endpoints, ingest write data) and hold -16.0 ps
+at FF (33 endpoints), where the global route's estimate had given 0.0 and -0.9 ps. The GDS was written, and the
+whole sign-off run of the top is in ``top_signoff.rst``. The picture of the routing layers M2 to M7 is
+``runs/whistler_csi_route.png`` (``flow/gds_picture.py``).

@@ -1,0 +1,126 @@
+Top sign-off, first whole run
+=============================
+
+``signoff run signoff/whistler_csi.toml`` was run whole, in both modes (func and shift) at every corner, on the
+top's first GDS: the sixth run of ``top_routing.rst`` (floorplan and placement of commit 7877af4, detailed route
+of 5_grt.odb ended after nine passes with 41 violations, final stage on ``5_route.odb``, flow of commit 4221bbb).
+The lane's whole run on the same lane GDS gave SIGNOFF PASS just before (27 passed), so the top's ``levels`` check
+had a run to read.
+
+The first run, with only the two goal rows pending, ended ``SIGNOFF FAIL`` after about 17 minutes on 14 cores: 20
+checks passed; gatesim, equiv, rtl, routing, ir, lvs, slack and electrical failed; goals stood open. Each miss went
+into ``signoff/pending`` with its figure, and the run was repeated. Both runs had ``--record``, so the figures are
+in ``runs/signoff.csv``. The repeated run took 22 minutes on 12 cores beside a CI run and gave (excerpt, items left
+out)::
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        29 of 36 items passed
+   OPEN  equiv        5 of 6 items passed
+   OPEN  lvs          6 of 7 items passed
+   OPEN  rtl          4 of 6 items passed
+   OPEN  gatesim      9 of 18 items passed
+   OPEN  ir           0 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  routing      3 of 15 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  goals        1 of 3 items passed
+   SIGNOFF OPEN whistler_csi (not signed off): 20 passed; open: gatesim, equiv, rtl, routing, ir, lvs, slack,
+   electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure and place
+   * - slack
+     - open
+     - setup -31.2 ps at SS (8 of 25,233 endpoints, ingest write-data registers); hold -16.0 ps at FF (33
+       endpoints, SRAM write data and input ports), -11.4 ps at SS, -6.1 ps at TT
+   * - electrical
+     - open
+     - slew over 320 ps on 559 pins at SS, worst 4.45 ns at the test enables of the result stream's clock gates:
+       ``test_mode`` drives 109 clock-gate test enables with no buffer
+   * - routing
+     - open
+     - the detailed router's 41 violations (8 shorts, end-of-line and spacing on M2 to M4, one V3 cut spacing), all
+       within x 134.4 to 137.1 um and y 89.5 to 94.1 um
+   * - lvs
+     - open
+     - 5 shorts, the same spot; metal and vias traced to the cells' pins (the kit has no LVS deck)
+   * - ir
+     - open
+     - VDD 3.96% (25 mV) at the norm SRAM, VSS 2.57% (16.2 mV) near a clock buffer below the lanes, against 2.5%
+   * - equiv
+     - open
+     - the lanes' scan inputs, tied low in the RTL and joined to their chains by the flow
+   * - rtl
+     - open
+     - 1,465 of 11,328 registers not proved equal to the RTL (1,348 differ, most loaded from SRAM read data; 117
+       without a partner) and 41 of 2,439 macro inputs; the cause is not traced yet
+   * - gatesim
+     - open
+     - the synthesized netlist from the third random start gives a result beat at core cycle 1 of power-up, in all
+       nine tests; the final netlist passes from every start
+   * - goals
+     - open
+     - row update 512 and selection 2,673 cycles against goals set for 4 lanes (see the README)
+   * - drc
+     - pass
+     - the deck ran on 131 of the die's 651 windows; 87,461 markers in 15 rules that stock blocks break too are not
+       judged
+   * - every other check
+     - pass
+     - lock, size, placement, bench, grid, design, structure, crossings, coverage, parasitics, corners, power
+       (106.5 mW), exceptions, clocks, constrained, sdc, macros, mutants, levels
+
+Causes, as far as they are known:
+
+- Routing and LVS: the read multiplexers of the channel SRAMs crowd the north-west corner of ``u_chan[5]``, at the
+  mouth of the channel between ``u_chan[4]`` and ``u_chan[5]`` (``top_routing.rst``, sixth run). The ECO stage could
+  not route that spot again (its incremental detailed route counted over a million violations on the top).
+- Slack: the global route's estimate was 31 ps optimistic for setup and 15 ps for hold. The ECO's flavour swaps met
+  setup (+0.3 ps) on their own, but could not be routed for the reason above.
+- Electrical: the flow's timing holds ``test_mode`` constant, so its repair never buffers that net.
+- IR drop: not studied yet; both worst points lie between the bump rows, one at the norm SRAM on the east edge.
+- gatesim: the bench treats the core as blocked only from the third cycle of a reset, so at power-up it reads the
+  netlist's random state of the first cycles as a result beat. Whether the bench or the reset path is at fault is not
+  settled; the test stays in and fails as it is.
+- equiv and rtl: the lanes' scan inputs are a known difference. The other registers and macro inputs are not traced.
+
+Own checks on the final layout
+------------------------------
+
+``make -k checks`` on the same layout (the lane's and the top's final netlists and parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func, SS / TT / FF
+     - setup -31.1 ps / +218.1 ps / +288.4 ps; hold -10.2 / -6.1 / -16.0 ps (fail)
+   * - flat timing, shift, SS / TT / FF
+     - setup over +1,100 ps; hold +32.2 / +17.3 / -4.2 ps (fail at FF, gram SRAM address bit 7)
+   * - lane crossings, func
+     - every path into and out of both lanes met, worst hold 22.7 ps (lane 1 out, FF)
+   * - lane crossings, shift
+     - fail: the check found no timed path out of either lane in shift mode; not traced yet
+   * - core clock insertion, SS / TT / FF
+     - 342.6 / 276.1 / 240.3 ps over 11,716 flops and 21 SRAM clock pins, limit 350 ps (pass)
+   * - core clock skew, SS / TT / FF
+     - 89.6 ps (fail) / 74.4 / 66.9 ps, limit 80 ps
+   * - clock-path slew
+     - not judged, since the SDC sets no clock-path transition limit; worst 301.9 ps at SS on 17,703 tree pins
+   * - per-macro clock table
+     - 46 rows, ``runs/whistler_csi_macro_clock.rst``
+   * - hold-buffer area, SLVT share
+     - 6.91% (limit 10%), 2.72% of cells (limit 32%), pass
+   * - starting utilization, pins, layers
+     - 52.9% (53 +- 1.5), no pin fault or change of order, signals on M2 to M7, supplies on M8 and M9, pass
+   * - scan shift
+     - 16 chains, 12,046 flops, Verilator and Icarus, pass (core chains of 683 to 790 flops, the ring's of 330)
+   * - four-state simulation
+     - no control output unknown after reset, pass
+
+``make -k checks`` therefore fails, on flat timing (18 failures: the slack, skew and shift-mode lane items above).
