@@ -305,8 +305,11 @@ above the north-west corner of SRAM ``u_chan[5]``, at the mouth of the channel b
 ``u_chan[5]``, whose pins face each other there. The nets are read data of ``u_chan[5]`` to ``u_chan[7]``, ingest
 write data and buffers of them; within 12 x 11 um around the spot the placement holds 117 BUFx2, 65 scan flops, 51
 hold delay cells and about 140 AO22, AO32 and AO221 cells, the read multiplexers. Global routing saw no overflow
-there, and the detailed router cannot untangle it. The fix belongs to placement: fewer cells at that corner (a
-partial blockage or padding of the multiplexers), which needs a new run from placement.
+there, and the detailed router cannot untangle it. The cells' area there is not high: 31% of a 12 x 12 um window
+when placed and 35% after global routing, while the densest windows elsewhere reach 66% and route clean (a count of
+cell area in 12 um windows over ``3_place.odb`` and ``5_grt.odb``). What binds is the number of nets that meet at
+the corner of an SRAM whose pins face the channel. A remedy needs a run from placement (keeping cells off the
+channel's mouth, or spreading the read multiplexers); none is tried yet.
 
 The ECO stage (``flow/top_eco.tcl``) was tried on the routed database three ways:
 

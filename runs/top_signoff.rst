@@ -76,9 +76,10 @@ out)::
 
 Causes, as far as they are known:
 
-- Routing and LVS: the read multiplexers of the channel SRAMs crowd the north-west corner of ``u_chan[5]``, at the
-  mouth of the channel between ``u_chan[4]`` and ``u_chan[5]`` (``top_routing.rst``, sixth run). The ECO stage could
-  not route that spot again (its incremental detailed route counted over a million violations on the top).
+- Routing and LVS: nets of the read multiplexers of the channel SRAMs meet at the north-west corner of
+  ``u_chan[5]``, at the mouth of the channel between ``u_chan[4]`` and ``u_chan[5]`` (``top_routing.rst``, sixth
+  run). The ECO stage could not route that spot again (its incremental detailed route counted over a million
+  violations on the top).
 - Slack: the global route's estimate was 31 ps optimistic for setup and 15 ps for hold. The ECO's flavour swaps met
   setup (+0.3 ps) on their own, but could not be routed for the reason above.
 - Electrical: the flow's timing holds ``test_mode`` constant, so its repair never buffers that net.

@@ -84,8 +84,8 @@ Done:
   the wording of rows in `signoff/pending`.
 
 Open:
-- Top routing: 41 violations where the read multiplexers of the channel SRAMs crowd the north-west corner of
-  `u_chan[5]`; the fix is in placement (fewer cells there) and needs a run from placement. The ECO stage's
+- Top routing: 41 violations where nets of the channel SRAMs' read multiplexers meet at the north-west corner of
+  `u_chan[5]` (the cells' area there is only 35%); a remedy needs a run from placement. The ECO stage's
   incremental detailed route counts over a million violations on the top (not on the lane) and was stopped each
   time; its cause is not found, so `make final-top` reads the routed database, not the ECO's.
 - Top timing: setup -31.2 ps and hold -16.0 ps after extraction, where the global route's estimate gave 0.0 and
