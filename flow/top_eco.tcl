@@ -98,9 +98,10 @@ set touched {}
 
 # DESIGN-RULE REPAIR
 # The detailed router's last violations are routed again: the nets that each
-# violation names, and those of every cell within eco_drc_window of it, so
-# that the router has room to move the neighbours too. A violation that names
-# no signal net, or a report line that is not understood, stops the stage.
+# violation names, and in later rounds the small nets of the cells around it,
+# so that the router has room to move the neighbours too. A violation that
+# names no signal net, or a report line that is not understood, stops the
+# stage.
 proc read_violations {rpt} {
   set violations {}
   set f [open $rpt]
@@ -172,7 +173,7 @@ proc mend_violations {rpt window_um} {
     lappend windows [list [expr {[ord::microns_to_dbu $x0] - $window}] [expr {[ord::microns_to_dbu $y0] - $window}] \
                        [expr {[ord::microns_to_dbu $x1] + $window}] [expr {[ord::microns_to_dbu $y1] + $window}]]
   }
-  if {[llength $windows] > 0} {
+  if {[llength $windows] > 0 && $window > 0} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
         continue
@@ -181,7 +182,11 @@ proc mend_violations {rpt window_um} {
       foreach w $windows {
         lassign $w x0 y0 x1 y1
         if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          set nets [concat $nets [signal_nets_of $inst]]
+          foreach net [signal_nets_of $inst] {
+            if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= $::eco_window_max_pins} {
+              lappend nets $net
+            }
+          }
           break
         }
       }
@@ -193,11 +198,17 @@ proc mend_violations {rpt window_um} {
   return [llength $nets]
 }
 
-# Each round widens the window by eco_drc_window, up to eco_drc_rounds rounds.
+# The first round takes up only the nets that the violations name; each
+# further round widens the window by eco_drc_window, up to eco_drc_rounds
+# rounds. Taking up every net within 1 um of the first report's violations,
+# clock nets and nets of up to 114 pins among them, left the next detailed
+# route with about 1.47 million violations in its first pass, where the named
+# nets alone left 516; so the window takes only signal nets of at most
+# eco_window_max_pins pins.
 set rpt $level_dir/reports/5_route.drc.rpt
 set routed [expr {[llength $touched] > 0}]
 for {set round 1} {$round <= $eco_drc_rounds} {incr round} {
-  set count [mend_violations $rpt [expr {$eco_drc_window * $round}]]
+  set count [mend_violations $rpt [expr {$eco_drc_window * ($round - 1)}]]
   if {$count == 0 && !$routed} {
     break
   }

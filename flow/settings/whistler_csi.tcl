@@ -70,8 +70,9 @@ set droute_end_iter 8
 # ECO
 set eco_setup_margin 0.0
 set eco_max_rerouted 500
-# The ECO stage routes again every net of each cell within this many um of a
-# violation that detailed routing left, and widens the window by as much in
-# each further round.
+# The ECO stage routes again the nets that each violation of detailed routing
+# names, and in each further round also the small signal nets of every cell
+# within a window that widens by eco_drc_window um.
 set eco_drc_window 1.0
 set eco_drc_rounds 3
+set eco_window_max_pins 8
