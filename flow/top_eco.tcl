@@ -53,6 +53,10 @@ proc signal_nets_of {inst} {
 }
 
 # TIMING REPAIR
+# Off by eco_setup_repair: with the swaps below, the global router took up the
+# wires of 75 nets, and the next detailed route counted about 1.5 million
+# violations in its first pass on the top, where the violations' nets alone
+# left 516.
 # Setup is repaired by threshold-voltage swaps alone: the kit draws each cell
 # alike in every flavour, so no cell moves. The global router still marks the
 # swapped cells' nets and takes up their wires, which detailed routing draws
@@ -60,7 +64,7 @@ proc signal_nets_of {inst} {
 # added 114 hold buffers, placed them and refilled the rows left the next
 # detailed route with over a million violations in its first pass, so hold
 # misses are left to a later round with cells of their own.
-if {[sta::worst_slack -max -corner slow] < $eco_setup_margin} {
+if {$eco_setup_repair && [sta::worst_slack -max -corner slow] < $eco_setup_margin} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -92,7 +96,7 @@ if {[sta::worst_slack -max -corner slow] < $eco_setup_margin} {
   }
   puts "eco: $swapped cells swapped to another threshold voltage"
 } else {
-  puts "eco: no setup repair; the extracted layout meets the setup margin"
+  puts "eco: no setup repair (eco_setup_repair $eco_setup_repair, worst setup slack [sta::worst_slack -max -corner slow] ps)"
 }
 set touched {}
 

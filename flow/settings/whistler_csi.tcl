@@ -68,6 +68,7 @@ foreach vt {L R SL} {
 set droute_end_iter 8
 
 # ECO
+set eco_setup_repair 0
 set eco_setup_margin 0.0
 set eco_max_rerouted 500
 # The ECO stage routes again the nets that each violation of detailed routing
