@@ -13,9 +13,15 @@ proc extract_routed {spef} {
     read_spef -corner $corner $spef
   }
 }
-extract_routed $level_dir/5_1_eco.before.spef
-set report_stage 5_1_eco.before
-source flow/report.tcl
+# Extraction changes the database's wires in a way that the incremental
+# detailed route does not take: after it, a route of the violations' 21 nets
+# counted about 1.5 million violations in its first pass on the top, and 516
+# without it. So the layout is extracted first only for a setup repair.
+if {$eco_setup_repair} {
+  extract_routed $level_dir/5_1_eco.before.spef
+  set report_stage 5_1_eco.before
+  source flow/report.tcl
+}
 
 # Nets whose wires are taken up are routed again by the detailed router along
 # the guides that the global route left in the database.
@@ -53,10 +59,8 @@ proc signal_nets_of {inst} {
 }
 
 # TIMING REPAIR
-# Off by eco_setup_repair: with the swaps below, the global router took up the
-# wires of 75 nets, and the next detailed route counted about 1.5 million
-# violations in its first pass on the top, where the violations' nets alone
-# left 516.
+# Off by eco_setup_repair: each run with it, extraction ahead of it included,
+# counted about 1.5 million violations in the next detailed route's first pass.
 # Setup is repaired by threshold-voltage swaps alone: the kit draws each cell
 # alike in every flavour, so no cell moves. The global router still marks the
 # swapped cells' nets and takes up their wires, which detailed routing draws
@@ -96,7 +100,7 @@ if {$eco_setup_repair && [sta::worst_slack -max -corner slow] < $eco_setup_margi
   }
   puts "eco: $swapped cells swapped to another threshold voltage"
 } else {
-  puts "eco: no setup repair (eco_setup_repair $eco_setup_repair, worst setup slack [sta::worst_slack -max -corner slow] ps)"
+  puts "eco: no setup repair (eco_setup_repair $eco_setup_repair)"
 }
 set touched {}
 
