@@ -324,11 +324,20 @@ The ECO stage (``flow/top_eco.tcl``) was tried on the routed database three ways
 - The same incremental detailed route on the lane's routed database, with 20 nets taken up and the rows refilled
   or not, stayed at one violation, so the blow-up is the top's. On the top's routed database with nothing taken up,
   one pass of it counted 332 violations at 30%; with only the violations' 347 nets taken up (no timing repair, no
-  global route), it counted 1,473,829 at 30%. So the blow-up comes with the wires taken up on the top. Its cause is
-  not found.
+  global route), the ECO stage counted 1,473,829 at 30%.
+
+Further trials found the cause. Taken up by a bare script (read the database, take up wires, route), 20 nets spread
+over the die gave 367 violations at 30% of the first pass, and the 21 nets that the 41 violations name gave 516.
+The ECO stage with those same 21 nets gave 1,505,787. The difference is that the stage had extracted the layout
+first (``extract_parasitics``) for its report and its setup repair; extraction changes the database's wires in a
+way that the incremental detailed route does not take. With extraction moved after routing (commit 47fa87c), the
+stage's first pass counted 516 at 30%, as the bare script did, and then stopped at 50% with DRT-1231: the D pin of
+``u_result_tx.g_record[11].record_q[2]``, on a net that was not taken up, had no access point. Next: take up that
+pin's net too and route again, in a loop within the stage, until the router passes its first pass. Setup repair,
+which needs the extraction first, is now off by a setting (``eco_setup_repair``).
 
 The final stage therefore ran on ``5_route.odb`` with the 41 violations (``make final-top``; the ECO stage is run
-by hand). Extraction at the final stage gave setup -31.2 ps at SS (8 endpoints, ingest write data) and hold -16.0 ps
+by hand); the figures below and in ``top_signoff.rst`` are from that layout. Extraction at the final stage gave setup -31.2 ps at SS (8 endpoints, ingest write data) and hold -16.0 ps
 at FF (33 endpoints), where the global route's estimate had given 0.0 and -0.9 ps. The GDS was written, and the
 whole sign-off run of the top is in ``top_signoff.rst``. The picture of the routing layers M2 to M7 is
 ``runs/whistler_csi_route.png`` (``flow/gds_picture.py``).

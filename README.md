@@ -67,7 +67,8 @@ Done:
   (signed off). The top has its own clock tree (`flow/top_tree.tcl`, `flow/top_cts.tcl`), a global-route stage with
   its repair (`flow/top_grt.tcl`, saved as `5_grt.odb`), a detailed-route stage from that database that ends after
   `droute_end_iter` passes (`flow/top_route.tcl`), a scripted ECO stage for the routed database (`flow/top_eco.tcl`,
-  `make eco-top`: setup repair by flavour swaps, and the router's violations routed again in widening windows) and
+  `make eco-top`: the router's violations routed again in widening windows; setup repair by flavour swaps, off by a
+  setting) and
   the final stage with GDS (`make final-top`).
 - A whole sign-off run of the top in both modes, SIGNOFF OPEN, with every miss in `signoff/pending`
   (`runs/top_signoff.rst`), after the lane's whole run gave SIGNOFF PASS on the same lane GDS.
@@ -79,15 +80,18 @@ Done:
   simulation (`scripts/xprop_sim.py`, also in CI). On the final layout they fail on flat timing only
   (`runs/top_signoff.rst`).
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
-- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 4221bbb: 9 steps in
-  about 33 minutes, beside a sign-off run on the same machine. Later commits change only the README, `runs/` and
-  the wording of rows in `signoff/pending`.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 47fa87c: 9 steps in
+  about 30 minutes (and on 4221bbb in about 33, beside a sign-off run). Later commits change only the README and
+  `runs/`.
 
 Open:
 - Top routing: 41 violations where nets of the channel SRAMs' read multiplexers meet at the north-west corner of
   `u_chan[5]` (the cells' area there is only 35%); a remedy needs a run from placement. The ECO stage's
-  incremental detailed route counts over a million violations on the top (not on the lane) and was stopped each
-  time; its cause is not found, so `make final-top` reads the routed database, not the ECO's.
+  incremental detailed route counted over a million violations on the top, since the stage extracted the layout
+  before routing; with extraction moved after routing (commit 47fa87c) its first pass behaved until it stopped on
+  a pin without an access point (DRT-1231) on a net it had not taken up, so the ECO has no result yet
+  (`runs/top_routing.rst`). `make final-top` reads the routed database, not the
+  ECO's.
 - Top timing: setup -31.2 ps and hold -16.0 ps after extraction, where the global route's estimate gave 0.0 and
   -0.9 ps; the global route's repair needs margins of about that size, or an ECO that routes.
 - Slew: `test_mode` reaches 109 clock-gate test enables with no buffer (4.45 ns), since the flow's timing holds it
