@@ -8,6 +8,7 @@ module csi_chan_store (
 
   input  logic          rp_valid,
   input  logic [1:0]    rp_pair,
+  input  logic          rp_last,
   input  logic [7:0]    rp_addr,
   output logic [255:0]  rp_data,
 
@@ -85,7 +86,8 @@ module csi_chan_store (
   assign ing_rdata = rdata;
 
   // READ MERGES
-  logic [3:0]   pair_hit_d;
+  logic [2:0]   pair_hit_d;
+  logic [3:0]   pair_read;
   logic [7:0]   track_hit_d;
   logic [255:0] read_merge;
   logic [127:0] west_merge;
@@ -96,17 +98,21 @@ module csi_chan_store (
       pair_hit_d <= '0;
       track_hit_d <= '0;
     end else begin
-      pair_hit_d <= pair_hit;
+      pair_hit_d <= pair_hit[2:0];
       track_hit_d <= track_hit;
     end
   end
+
+  // The read port's last-access register marks a read of the last pair, so
+  // the store does not hold that bit a second time.
+  assign pair_read = {rp_last, pair_hit_d};
 
   always_comb begin
     read_merge = '0;
     west_merge = '0;
     east_merge = '0;
     for (int pair = 0; pair < 4; pair++) begin
-      read_merge |= {256{pair_hit_d[pair]}} & rdata[256*pair +: 256];
+      read_merge |= {256{pair_read[pair]}} & rdata[256*pair +: 256];
     end
     for (int macro = 0; macro < 4; macro++) begin
       west_merge |= {128{track_hit_d[macro]}} & rdata[128*macro +: 128];

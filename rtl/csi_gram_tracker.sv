@@ -117,8 +117,9 @@ module csi_gram_tracker #(
 
   logic [1:0]  west_flight;         // [0] granted last cycle, [1] at the merge register
   logic [1:0]  east_flight;
-  logic [1:0]  west_flight_macro [2];
-  logic [1:0]  east_flight_macro [2];
+  // Packed, so that synthesis keeps two named stages and infers no memory.
+  logic [1:0][1:0] west_flight_macro;
+  logic [1:0][1:0] east_flight_macro;
   logic [2:0]  queue_count;
   logic [2:0]  queue_count_next;
   logic        queue_pop;
@@ -362,6 +363,10 @@ module csi_gram_tracker #(
   logic [LANES*32-1:0] pass_b;
   logic                feed_clk;
   logic                feed_last;
+  // One valid register feeds every lane, since all lanes start together.
+  logic                feed_valid;
+
+  assign trk_lane_valid = {LANES{feed_valid}};
 
   if (PASSES == 1) begin : g_one_pass
     assign feed_first_pass = 1'b1;
@@ -391,11 +396,11 @@ module csi_gram_tracker #(
     if (rst) begin
       feed_word      <= 3'd0;
       feed_offset    <= 5'd0;
-      trk_lane_valid <= '0;
+      feed_valid     <= 1'b0;
       trk_lane_clear <= 1'b0;
       feed_last      <= 1'b0;
     end else begin
-      trk_lane_valid <= {LANES{queue_ready}};
+      feed_valid     <= queue_ready;
       trk_lane_clear <= queue_ready && feed_first_pass && (feed_word == 3'd0);
       feed_last      <= queue_pop && (feed_word == 3'd7);
       if (queue_pop) begin
@@ -477,6 +482,9 @@ module csi_gram_tracker #(
   logic       wb_conjugate;
   logic [1:0] wb_slot;
   logic [3:0] wb_bank;
+  logic [2:0] wb_subband;
+  logic [4:0] wb_anchor;
+  logic [4:0] wb_norm_user;
   logic [7:0] wb_gram_addr;
   logic [7:0] wb_norm_addr;
   logic       norm_read;
@@ -506,10 +514,15 @@ module csi_gram_tracker #(
       wb_conjugate <= place_conjugate;
       wb_slot      <= 2'((place_distance - 5'd1) >> 2);
       wb_bank      <= 4'b0001 << place_bank;
-      wb_gram_addr <= {lane_subband, place_anchor};
-      wb_norm_addr <= {lane_subband, place_diagonal ? lane_user : lane_other};
+      wb_subband   <= lane_subband;
+      wb_anchor    <= place_anchor;
+      wb_norm_user <= place_diagonal ? lane_user : lane_other;
     end
   end
+
+  // The gram and norm addresses share one subband register.
+  assign wb_gram_addr = {wb_subband, wb_anchor};
+  assign wb_norm_addr = {wb_subband, wb_norm_user};
 
   // LANE SUM REDUCTION
   logic               capture_clk;
@@ -614,6 +627,11 @@ module csi_gram_tracker #(
   logic               round_clk;
   logic signed [48:0] scaled_i;
   logic signed [48:0] scaled_q;
+  logic signed [48:0] sum_i;
+  logic signed [48:0] sum_q;
+  logic [37:0]        rounded_high_i;
+  logic [37:0]        rounded_high_q;
+  logic [10:0]        rounded_low;
   logic signed [48:0] rounded_i;
   logic signed [48:0] rounded_q;
   logic signed [48:0] shifted_i;
@@ -645,10 +663,21 @@ module csi_gram_tracker #(
   );
 
   // The other orientation is the conjugate of the raw value before rounding.
-  always_ff @(posedge round_clk) begin
-    rounded_i <= scaled_i + 49'(round_half);
-    rounded_q <= wb_conjugate ? 49'(round_half) - scaled_q : scaled_q + 49'(round_half);
+  // The scaled values' 11 fraction bits are zero, so both sums' low bits are
+  // those of round_half and are held once.
+  always_comb begin
+    sum_i = scaled_i + 49'(round_half);
+    sum_q = wb_conjugate ? 49'(round_half) - scaled_q : scaled_q + 49'(round_half);
   end
+
+  always_ff @(posedge round_clk) begin
+    rounded_high_i <= sum_i[48:11];
+    rounded_high_q <= sum_q[48:11];
+    rounded_low    <= round_half[10:0];
+  end
+
+  assign rounded_i = {rounded_high_i, rounded_low};
+  assign rounded_q = {rounded_high_q, rounded_low};
 
   always_ff @(posedge clk) begin
     if (wb_step[4]) begin

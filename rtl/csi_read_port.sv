@@ -16,6 +16,7 @@ module csi_read_port (
   output logic         rp_valid,
   output logic [1:0]   rp_pair,
   output logic [7:0]   rp_addr,
+  output logic         rp_last,
   input  logic [255:0] rp_data
 );
 
@@ -73,5 +74,6 @@ module csi_read_port (
   end
 
   assign rd_rsp_data = rp_data;
+  assign rp_last     = access_last;
 
 endmodule

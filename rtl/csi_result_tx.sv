@@ -56,8 +56,9 @@ module csi_result_tx (
   // FINISHED SUBBANDS
 
   logic [1:0] pending;
-  logic [2:0] pending_subband [2];
-  logic [4:0] pending_layers [2];
+  // Packed, so that synthesis infers no memory and keeps both entries.
+  logic [1:0][2:0] pending_subband;
+  logic [1:0][4:0] pending_layers;
   logic       send_bank;
   logic       summary_taken;
 
@@ -100,8 +101,11 @@ module csi_result_tx (
     SUMMARY
   } kind_t;
 
-  state_t      state;
-  kind_t       kind;
+  // Kept in the encoding written here: a register recoded by synthesis (one-hot
+  // for the two bits of kind) has no partner in the RTL for the sign-off
+  // comparison of registers.
+  (* fsm_encoding = "none" *) state_t state;
+  (* fsm_encoding = "none" *) kind_t  kind;
   logic [2:0]  subband;
   logic [4:0]  layers;
   logic [3:0]  layer;

@@ -271,12 +271,13 @@ module csi_selector #(
   logic        in2_valid;
   logic [4:0]  in2_user;
   logic [29:0] in2_diag;
-  logic [30:0] in2_noise;
+  logic [30:0] noise_d;
   logic [4:0]  in2_exponent;
   logic        in2_live;
   logic        in3_valid;
   logic [4:0]  in3_user;
   logic [30:0] in3_residual;
+  logic [30:0] in3_noise;
   logic [31:0] in3_two_noise;
   logic [4:0]  in3_exponent;
   logic        in3_live;
@@ -317,7 +318,7 @@ module csi_selector #(
     in2_user     <= in1_user;
     in2_exponent <= in1_exponent;
     in2_live     <= in1_live;
-    in2_noise    <= noise;
+    noise_d      <= noise;
     if (in1_exponent == 5'd16) begin
       in2_diag <= in1_norm[31:2];
     end else begin
@@ -327,8 +328,8 @@ module csi_selector #(
     in3_user      <= in2_user;
     in3_exponent  <= in2_exponent;
     in3_live      <= in2_live;
-    in3_residual  <= 31'(in2_diag) + in2_noise;
-    in3_two_noise <= {in2_noise, 1'b0};
+    in3_residual  <= 31'(in2_diag) + noise_d;
+    in3_noise     <= noise_d;
   end
 
   // CANDIDATES
@@ -806,12 +807,17 @@ module csi_selector #(
     assign lane_words[64 * l +: 64] = word;
   end
 
+  // Every lane takes the same column word, so one register feeds them all.
+  logic [31:0] lane_a_word;
+
   always_ff @(posedge clk) begin
+    lane_a_word <= column_data[32 * p2_j +: 32];
     for (int l = 0; l < LANES; l++) begin
-      sel_lane_a[32 * l +: 32] <= column_data[32 * p2_j +: 32];
       sel_lane_b[32 * l +: 32] <= lane_words[64 * l + 32 * p2_j[0] +: 32];
     end
   end
+
+  assign sel_lane_a = {LANES{lane_a_word}};
 
   logic                  tag_valid [LANE_LATENCY + 1];
   logic [GROUP_BITS-1:0] tag_group [LANE_LATENCY + 1];
@@ -1179,6 +1185,10 @@ module csi_selector #(
   logic [4:0]  dn_user;
   logic [30:0] dn_residual;
   logic [31:0] dn_two_noise;
+
+  // The noise register of the intake serves the down-date too.
+  assign in3_two_noise = {in3_noise, 1'b0};
+  assign dn_two_noise  = {noise_d, 1'b0};
   logic [4:0]  dn_exponent;
   logic [33:0] energy;
 
@@ -1196,7 +1206,6 @@ module csi_selector #(
     dn_user      <= sq_user;
     dn_exponent  <= sq_exponent;
     dn_residual  <= (energy > 34'(sq_residual)) ? 31'd0 : 31'(34'(sq_residual) - energy);
-    dn_two_noise <= {noise, 1'b0};
   end
 
   // UPDATE

@@ -175,6 +175,7 @@ module whistler_csi #(
   // CHANNEL STORE AND READ PORT
   logic         rp_valid;
   logic [1:0]   rp_pair;
+  logic         rp_last;
   logic [7:0]   rp_addr;
   logic [255:0] rp_data;
   logic         trk_west_req;
@@ -196,6 +197,7 @@ module whistler_csi #(
     .init_addr      (init_addr),
     .rp_valid       (rp_valid),
     .rp_pair        (rp_pair),
+    .rp_last        (rp_last),
     .rp_addr        (rp_addr),
     .rp_data        (rp_data),
     .ing_req        (ing_req),
@@ -232,6 +234,7 @@ module whistler_csi #(
     .rd_rsp_data  (rd_rsp_data),
     .rp_valid     (rp_valid),
     .rp_pair      (rp_pair),
+    .rp_last      (rp_last),
     .rp_addr      (rp_addr),
     .rp_data      (rp_data)
   );
