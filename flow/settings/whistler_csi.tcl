@@ -50,6 +50,15 @@ set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 # ROUTING
 set clock_layers M5-M7
 set top_route_adjustment 0.15
+# Repair at global routing (flow/top_grt.tcl). On the last run's routed layout,
+# extraction read setup 31 ps and hold 15 ps worse than the global route's
+# estimate (0.0 and -0.9 ps there), and 560 pins over the slew limit at SS.
+set grt_setup_margin 25.0
+set grt_hold_margin 22.0
+set grt_slew_margin 10
+set grt_cap_margin 10
+set grt_spread_window {128.0 86.0 146.0 98.0}
+set grt_spread_padding 2
 
 # Each threshold voltage has its own implant, so every gap takes the fill of
 # its neighbours' flavour.
