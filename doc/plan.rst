@@ -463,6 +463,15 @@ recorded in ``doc/pin_order.csv``, which ``scripts/pin_order.py`` writes from th
 check compares with the final layout. After freeze, an RTL change needs a reason from a report, a review or a
 failing test, given in its commit.
 
+Changed after freeze:
+
+* Commit 0a37c4a, from the sign-off comparison of registers on the top's layout of ac4f022 (1,465 registers and 39
+  macro inputs not proved): registers that the RTL held twice are held once (the subband of the gram and norm
+  addresses, the lanes' valid bit and column word, the noise register, the rounding sums' low bits, the last-pair
+  select of the read merge), two-entry arrays are packed so that no memory is inferred, and the result stream's
+  state registers keep their written encoding. Ports and pin order are unchanged; the bench, coverage and mutant
+  runs give the same results as before.
+
 Budgets
 -------
 

@@ -126,6 +126,24 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 41 (written)
      - 61,313 (11,808)
+   * - top, RTL of ``0a37c4a`` synthesized again, repair with margins at global routing, flow of ``aee98ad``
+     - ``top_routing.rst`` (eighth run), ``top_signoff.rst`` (third run)
+     - GDS; whole sign-off run: setup, hold and the RTL comparison pass
+     - +9.3
+     - 0
+     - +9.3
+     - 0
+     - 102 (written)
+     - 61,356 (12,114)
+   * - top, every cell on the channel SRAMs' nets padded (trial, not kept)
+     - ``top_routing.rst`` (ninth run)
+     - final stage
+     - -11.0
+     - -11.0
+     - +7.2
+     - 0
+     - 45 (written)
+     - 61,356 (12,114)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
@@ -163,7 +181,8 @@ from the wall time of a make run that held the stage, before the flow kept per-s
      - 1,500, failed (stock), 432
    * - routing (global, repair, fill, detailed)
      - 261
-     - about 900 to global route and repair; route stage 6,010 on 12 threads (nine passes of detailed routing)
+     - about 900 to global route and repair; route stage 6,010 on 12 threads (nine passes of detailed routing);
+       on the run of ``aee98ad``, global route and repair 1,995 and route stage 2,616, on 12 threads
    * - ECO (extraction 73; repair about 480; incremental detailed route about 1,000 a pass, on 12 threads)
      - not run
      - stopped in pass 3 after about 3,500

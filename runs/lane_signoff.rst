@@ -34,3 +34,7 @@ only on that stale pending row. The second run gave::
 The lane's mutants count its own bench as an extra bench. At a release only the design's bench binds, and by it
 alone the lane catches 25 of 30 (83.3%), below the 85% bar, so a release run of the lane would fail there. Hold at FF
 is 7.8 ps, so the lane leaves little of the 4 to 6 ps margin that flat timing at the top can take.
+
+The top's ``levels`` check reads the lane's last run and fails when files of the design have changed since it. After
+the RTL change of commit 0a37c4a (top units only), the lane's whole run was repeated on the same lane GDS, before the
+top's third run: ``SIGNOFF PASS csi_mac_lane: 27 passed``, with the same figures.

@@ -390,3 +390,83 @@ not run the stage again. The grid stage (``top_power_grid.rst``) and the final s
 Next: the repair that the ECO made (slew of the placement's buffers on long nets, ``test_mode``, the setup and hold
 margins that the global route's estimate misses) belongs in the flow before detailed routing, which needs a run
 from placement. The hot spot's padding should go into placement too.
+
+Eighth run: new synthesis, repair with margins at global routing
+-----------------------------------------------------------------
+
+The RTL of commit 0a37c4a holds each value once where the sign-off comparison of registers had failed (see the
+specification, section RTL freeze), so the top was built again from synthesis (74,793 cells) with the flow of
+commit aee98ad, on 12 threads. The global-route stage now repairs with the margins that extraction took on the
+last run, repairs slew and load with ``test_mode`` freed, and pads the cells at the last run's routing spot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - cells
+   * - placed (ideal clocks)
+     - +25.8
+     - -5.1
+     - 75,242
+   * - after the clock tree
+     - +0.2
+     - +14.0
+     - 85,925
+   * - globally routed and repaired (estimate)
+     - +24.8
+     - +10.4
+     - 89,477
+   * - final, extracted
+     - +9.3
+     - +9.3
+     - 89,477
+
+- The first global route left one root net of a gated subtree (9 pins, with the tree's double-spacing rule) at a
+  usage of 200 on an edge of capacity 20, and the repair then stopped with GRT-0183 (heap underflow in the maze
+  route). With the rule taken off the tree's 224 root nets, global routing ended without overflow.
+- Repair on the global route: slew and load with 10% margins found 8 nets (32 buffers, ``test_mode`` among
+  them); setup with a 25 ps margin repaired 104 endpoints (79 buffers, 95 cells resized, +25.0 ps); hold with a
+  22 ps margin found 3,375 endpoints within it and inserted 73 delay cells before RSZ-0064 (some endpoints left
+  inside the margin). The hold repair, with the router updating each changed net, took about 25 of the stage's
+  33 minutes.
+- The 781 cells within 128 to 146 um by 86 to 98 um (the last run's spot) got two sites of padding on each side.
+- A trial of the same repair on placement parasitics, followed by a fresh global route, inserted 3,690 delay cells
+  and ended at setup -11.4 ps and hold -7.1 ps in the global route's estimate; it was not kept.
+
+Detailed routing (``droute_end_iter`` 8) took 41 minutes, at a peak of 42.2 GB, against 1 h 37 min for the last
+run::
+
+   pass   violations
+   0      29,496
+   1       7,064
+   2       5,628
+   3         825
+   4         335
+   5         236
+   6         160
+   7         144
+   8         102
+
+The 102 violations moved out of the padded window: 86 lie at x 120 to 126 um and y 89 to 94 um, by the north-east
+corner of SRAM ``u_chan[4]`` across the same channel, and 16 at x 77 to 89 um and y 91 to 100 um, by the north-west
+corner of ``u_chan[3]``. Each channel between two channel SRAMs has both SRAMs' pins on its sides, and the read
+multiplexers, the write-data buffers and the hold cells of those pins meet at its north mouth. The grid and final
+stages ran on this routed database, and sign-off read it (``top_signoff.rst``, third run): setup and hold pass.
+The picture ``runs/whistler_csi_route.png`` is of this layout.
+
+Ninth run (trial): every cell on the channel SRAMs' nets padded
+---------------------------------------------------------------
+
+In place of the window, the 3,359 cells on the signal nets of the eight channel SRAMs got two sites of padding on
+each side, on the same clock-tree database. Global routing and repair ended at setup +1.8 ps and hold +11.1 ps in
+the estimate (+24.8 and +10.4 ps with the window), detailed routing ended after nine passes with 45 violations (14
+shorts; 29 at the mouth between ``u_chan[2]`` and ``u_chan[3]``, 16 in the one between ``u_chan[4]`` and
+``u_chan[5]``), and the extracted final stage read setup -11.0 ps. Spreading every cell at the pins halves the
+violations but moves the read paths apart, which costs setup. That flow change was not kept; the layout of the
+eighth run, which meets timing, stands.
+
+Next: the channel mouths need room for the wires rather than for the cells, for example a placement blockage of
+partial density over each mouth, and the setup lost to spreading needs the margin back; the ECO stage can then
+mend what is left on the routed database.

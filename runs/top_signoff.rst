@@ -256,3 +256,87 @@ clock. Its shift-mode hold figures then equal sign-off's.
 
 ``make -k checks`` fails on flat timing, with 8 failures: the slack and the skew above. A new self-test case (a
 freed port that the design lacks) makes the flat timing fail, as it must.
+
+Third whole run: the layout built from the RTL of 0a37c4a
+---------------------------------------------------------
+
+The RTL change of commit 0a37c4a (registers held once, two-entry arrays packed, state encodings kept) needed a new
+synthesis, and the top was built again with the flow of commit aee98ad (``top_routing.rst``, eighth run): global
+routing repairs slew, setup and hold with margins, detailed routing ended after nine passes with 102 violations, and
+the grid and final stages ran on that database. Since the RTL had changed, the top's ``levels`` check failed against
+the lane's last run, so the lane's whole run was repeated first on its unchanged GDS (SIGNOFF PASS, 27 passed).
+
+The first run on this layout ended ``SIGNOFF FAIL``: the four pending rows of slack and the RTL comparison had
+nothing left under them, and ``levels`` failed as above. The rows were removed, the new misses went into
+``signoff/pending`` with their figures, and the run was repeated with ``--record`` (24 minutes on 10 jobs, beside the
+own checks). It gave (excerpt, notes left out)::
+
+   PASS  equiv        6 of 6 items passed, 100 s
+   OPEN  electrical   7 of 13 items passed, 291 s
+   PASS  slack        36 of 36 items passed, 293 s
+   OPEN  lvs          6 of 7 items passed, 396 s
+   PASS  rtl          6 of 6 items passed, 537 s
+   OPEN  clocks       14 of 16 items passed, 703 s
+   PASS  gatesim      18 of 18 items passed, 774 s
+   OPEN  ir           1 of 2 items passed, 832 s
+   PASS  mutants      2 of 2 items passed, 1161 s
+   OPEN  routing      3 of 20 items passed, 1361 s
+   OPEN  drc          3 of 4 items passed, 1416 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 3 items passed, 0 s
+   SIGNOFF OPEN whistler_csi (not signed off): 22 passed; open: routing, ir, drc, lvs, clocks, electrical, goals;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure and place
+   * - slack
+     - pass
+     - setup +9.3 ps at SS, hold +9.3 ps (worst corner FF), in both modes; the previous layout missed by 30.6 and
+       15.3 ps
+   * - rtl
+     - pass
+     - every register and macro input paired and proved (1,465 and 39 open before the RTL change)
+   * - electrical
+     - open
+     - slew over 320 ps on 11 pins at SS (5 at TT and FF): the inputs of 5 clock feed buffers, worst 377 ps at
+       ``clkfeed_early_30`` and ``clkfeed_early_31`` on a tap net that reaches from x 1.8 to 239.6 um, and 6 data
+       pins up to 353 ps, most at the channel store's read registers; ``test_mode`` no longer appears (560 pins
+       before, worst 4.46 ns)
+   * - clocks
+     - open
+     - clock slew 129.3 ps at TT against 60 ps on 151 of 11,346 clock pins, the worst on leaf nets of the
+       scheduler's gated subtrees (``pending_clk``, ``active_clk``) that span up to 60 x 50 um for 10 to 13 sinks
+   * - routing
+     - open
+     - 97 violations (25 shorts): 81 by the north-east corner of ``u_chan[4]``, 16 by the north-west corner of
+       ``u_chan[3]``
+   * - lvs
+     - open
+     - 12 shorts, at the same spots
+   * - drc
+     - open
+     - 2 markers of M4.AUX.3 ('M4 may not bend') at (87.73, 91.80) um, among the routing violations; the deck ran
+       on 131 of 651 windows
+   * - ir
+     - open
+     - VSS 2.535% (16 mV) at ``u_chan_store.rp_data[74]`` (134.9, 122.0 um) against 2.5%; VDD passes
+   * - goals
+     - open
+     - unchanged: 512 and 2,673 cycles against goals set for 4 lanes
+
+Own checks on the same layout (``make -k checks``):
+
+- Flat timing passes setup (+7.9 ps at SS), hold (+9.3 ps at FF) and every lane crossing in both modes, and fails
+  the core clock's insertion (363.3 ps at SS against 350) and skew (90.4 ps at SS against 80; 57.1 at TT, 50.6 at
+  FF). The clock slew is reported but not judged, since the SDC sets no clock-path transition limit (worst 377.0 ps
+  at ``clkfeed_early_30/A``). The per-macro clock table is ``whistler_csi_macro_clock.rst``.
+- The layout check passes hold-buffer area (8.95%), SLVT share (2.57%), starting utilization (52.9%) and layers,
+  and fails the pin positions: 571 south pins lie 48 to 256 nm off the pin-order record, on their recorded layers
+  and sides. The floorplan computes the die from the synthesized area, and the new synthesis made it 305.964 um
+  wide against the frozen 305.748 um.
+- Scan shift passes through all 16 chains (12,036 flops; 330 in the ring domain's chain, 622 to 794 in the
+  others), and the four-state simulation passes.
