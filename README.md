@@ -96,9 +96,9 @@ Done:
   simulation (`scripts/xprop_sim.py`, also in CI). On the third run's layout they fail on the core clock's
   insertion and skew at SS and on the pin positions (`runs/own_checks.rst`).
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
-- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 0a37c4a, the RTL
-  change: 9 steps in about 30 minutes beside a flow run. Later commits change the global-route stage, which CI
-  does not run, and the records.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit deaf560: 9 steps in
+  about 29 minutes (and on 0a37c4a, the RTL change, in about 30 beside a flow run). The commit after it changes
+  only this README.
 
 Open:
 - Top routing: 97 violations in sign-off (102 in the router's report, 25 shorts, hence 12 LVS shorts and 2 DRC
