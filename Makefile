@@ -190,7 +190,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/4_1_tree.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/top_cts.tcl
 
 $(TOP_DIR)/grt.sum: $(TOP_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_grt.tcl flow/report.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_grt.tcl flow/clock_procs.tcl flow/report.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
 
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/grt.sum

@@ -409,10 +409,14 @@ leaves:
 * A strong buffer stands beside each clock pin and drives both roots.
 * Every clock gate, SRAM clock pin and lane clock pin is fed from the register tree net whose arrival, with the wire
   to the pin, comes just before the pin's target. The net is tapped by a buffer of its own, so the register tree sees
-  one extra load, and the feed buffer and any delay cells stand beside the pin.
+  one extra load, and the feed buffer and any delay cells stand beside the pin. One tap drives at most six feeds, all
+  within 60 um of each other, and relay buffers stand at most 80 um apart on the way from a tap to distant feeds.
 * A gate's target puts the mean of its flops on the mean of the free flops. An SRAM clock pin aims 25 ps ahead of
   that mean, and a lane clock pin ahead of it by the lane's own insertion (its SS view).
 * Leaf buffers whose flops come more than 20 ps after the mean, at the die's edges, are fed in the same way.
+* A leaf buffer of the tree builder that stands more than 25 um from the centre of its flops, or whose flops span
+  more than 50 um (half perimeter), is replaced by buffers of its size on the same parent net, each at the centre of
+  a part of those flops. Levels stay as they were.
 * The feeds are measured and corrected over eight rounds, with estimated M5 wires, before timing repair.
 
 The tree uses SLVT buffers, and the gates are sized to ``ICGx4`` (the RTL instantiates ``ICGx1``). Insertion at
@@ -433,7 +437,8 @@ Floorplan
 * The outline was computed at RTL freeze from the frozen synthesis: the top's cells, the SRAMs and the two lanes'
   footprints take 32,446 um2, which at 53% starting utilization and with a margin of 1.08 um for the pins gives a
   3:2 die of 305.748 x 204.120 um (62,409 um2) around a core of 303.588 x 201.960 um, on whole row pairs and sites.
-  The starting utilization on that core is 52.9%.
+  The starting utilization on that core is 52.9%. The floorplan takes this core as a fixed size; it no longer
+  computes one from each synthesis.
 * The twelve 256 x 128 macros sit in one row along the south edge, west to east ``u_chan[0..7]`` and then
   ``u_gram[0..3]``. They are paired, one of each pair mirrored, so that the pins of a pair face a shared channel of
   14 um, which a soft blockage keeps free of logic for the pins' wires and hold buffers. With 8 um channels filled

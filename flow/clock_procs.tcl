@@ -241,33 +241,76 @@ proc hang_feed {index source pin_x pin_y} {
   } else {
     [$feed findITerm A] disconnect
   }
-  [$feed findITerm A] connect [feed_tap $net $x $y]
+  [$feed findITerm A] connect [feed_tap $net $x $y $pin_x $pin_y]
   $feed setLocation $pin_x $pin_y
   $feed setPlacementStatus PLACED
   return [[$feed findITerm Y] getNet]
 }
 
 # Feeds share tap buffers on each tree net, so that the tree sees a single
-# extra load for every few feeds wherever it is tapped.
-proc feed_tap {net x y} {
+# extra load for every few feeds wherever it is tapped. A tap takes a feed only
+# if the feed's pin lies within clock_tap_reach um (Manhattan) of every feed
+# that it drives already, so that no tap net spans the die. A tap stands beside
+# its source; when the first feed's pin lies further than clock_tap_relay um
+# away, relay buffers of the tap's size stand on the way at most that far
+# apart, and the feeds hang on the last relay's net.
+proc tap_end {tap} {
+  set net [[$tap findITerm Y] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match clkrelay_early_* [[[lindex $loads 0] getInst] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    } else {
+      return $net
+    }
+  }
+}
+
+proc feed_tap {net x y pin_x pin_y} {
   set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::clock_tap_reach]
   set slot 0
   while {1} {
     set name clktap_early_[$net getId]_$slot
     set tap [$block findInst $name]
     if {$tap eq "NULL"} {
-      set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tap_buffer] $name]
+      set master [[ord::get_db] findMaster $::clock_tap_buffer]
+      set tap [odb::dbInst_create $block $master $name]
       set tap_net [odb::dbNet_create $block clknet_tap_early_[$net getId]_$slot]
       $tap_net setSigType CLOCK
       [$tap findITerm A] connect $net
       [$tap findITerm Y] connect $tap_net
       $tap setLocation $x $y
       $tap setPlacementStatus PLACED
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      set relays [expr {int(ceil($distance / double([ord::microns_to_dbu $::clock_tap_relay]))) - 1}]
+      for {set step 1} {$step <= $relays} {incr step} {
+        set fraction [expr {double($step) / ($relays + 1)}]
+        set relay [odb::dbInst_create $block $master clkrelay_early_[$net getId]_${slot}_$step]
+        set relay_net [odb::dbNet_create $block clknet_relay_early_[$net getId]_${slot}_$step]
+        $relay_net setSigType CLOCK
+        [$relay findITerm A] connect $tap_net
+        [$relay findITerm Y] connect $relay_net
+        $relay setLocation [expr {int($x + $fraction * ($pin_x - $x))}] [expr {int($y + $fraction * ($pin_y - $y))}]
+        $relay setPlacementStatus PLACED
+        set tap_net $relay_net
+      }
       return $tap_net
     }
-    set tap_net [[$tap findITerm Y] getNet]
+    set tap_net [tap_end $tap]
     if {[llength [$tap_net getITerms]] - 1 < $::clock_tap_fanout} {
-      return $tap_net
+      set near 1
+      foreach iterm [$tap_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [pin_center [$iterm getInst]] feed_x feed_y
+          if {abs($feed_x - $pin_x) + abs($feed_y - $pin_y) > $reach} {
+            set near 0
+          }
+        }
+      }
+      if {$near} {
+        return $tap_net
+      }
     }
     incr slot
   }
@@ -456,13 +499,19 @@ proc balance_early_pins {pins} {
     }
   }
 
-  # Taps left without feeds
+  # Taps left without feeds, with their relays
   foreach inst [$block getInsts] {
-    if {[string match clktap_early_* [$inst getName]]} {
+    if {[string match clktap_early_* [$inst getName]] && [llength [[tap_end $inst] getITerms]] == 1} {
       set net [[$inst findITerm Y] getNet]
-      if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
+      while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        set driver [[$net getFirstOutput] getInst]
+        odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
+        if {[llength $loads] != 1} {
+          break
+        }
+        set net [[[lindex $loads 0] findITerm Y] getNet]
       }
     }
   }
@@ -500,18 +549,25 @@ proc report_clock_balance {handle} {
 
 # GATE CLONES
 # The tree builder may clone a gate with many sinks while it builds, and the
-# clone's net then gets no tree. Such a net gets a small one here: its flops
-# are split in halves by place until each part fits one leaf buffer.
-proc split_sinks {iterms size} {
-  if {[llength $iterms] <= $size} {
+# clone's net then gets no tree. Such a net gets a small one here: its sinks
+# are split in halves by place until each part fits one leaf buffer and spans
+# at most span um (half perimeter).
+proc split_sinks {iterms size {span 1e9}} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set xs [lmap iterm $iterms {lindex [pin_center $iterm] 0}]
   set ys [lmap iterm $iterms {lindex [pin_center $iterm] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && $dx + $dy <= [ord::microns_to_dbu $span]} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
   set sorted [lsort -integer -command [list compare_axis $axis] $iterms]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] [split_sinks [lrange $sorted $half end] $size]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_sinks [lrange $sorted $half end] $size $span]]
 }
 
 proc compare_axis {axis first second} {
@@ -541,6 +597,24 @@ proc buffer_group {net iterms master name} {
   return [$buffer findITerm A]
 }
 
+# Leaf buffers at the sinks' places and, with more leaves than half a
+# cluster, a middle level of root buffers at the leaves' places.
+proc small_tree {net sinks size span prefix} {
+  set leaves {}
+  set index 0
+  foreach group [split_sinks $sinks $size $span] {
+    lappend leaves [buffer_group $net $group $::clock_leaf_buffer ${prefix}_$index]
+    incr index
+  }
+  if {[llength $leaves] > $size / 2} {
+    set index 0
+    foreach group [split_sinks $leaves [expr {$size / 2}] [expr {2 * $span}]] {
+      buffer_group $net $group $::clock_root_buffer ${prefix}_mid_$index
+      incr index
+    }
+  }
+}
+
 proc tree_for_clones {size} {
   set block [ord::get_db_block]
   set count 0
@@ -558,20 +632,92 @@ proc tree_for_clones {size} {
     if {[llength $sinks] <= $size} {
       continue
     }
-    set leaves {}
-    set index 0
-    foreach group [split_sinks $sinks $size] {
-      lappend leaves [buffer_group $net $group $::clock_leaf_buffer clkbuf_clone_[$net getId]_$index]
-      incr index
-    }
-    if {[llength $leaves] > $size / 2} {
-      set index 0
-      foreach group [split_sinks $leaves [expr {$size / 2}]] {
-        buffer_group $net $group $::clock_root_buffer clkbuf_clone_[$net getId]_mid_$index
-        incr index
-      }
-    }
+    small_tree $net $sinks $size 1e9 clkbuf_clone_[$net getId]
     incr count
   }
   puts "tree: $count clone nets given a tree of their own"
+}
+
+# POOR LEAVES
+# The builder's H-tree can hang a gated net's sinks on leaf buffers far from
+# them: on the last layout one leaf buffer of the scheduler's pending_clk sat
+# 100 um from its 22 flops, and others spread 11 to 16 flops over up to
+# 60 x 57 um, which read 129 ps of clock slew at TT. A leaf buffer more than
+# clock_leaf_reach um from its flops' centre, or whose flops span more than
+# clock_leaf_span um (half perimeter), is replaced by buffers of its own size on
+# the same parent net, one at the centre of each part of its flops split by
+# place; the builder's dummy loads on it are removed. Levels stay as they were.
+proc leaf_is_poor {buffer} {
+  set reach [ord::microns_to_dbu $::clock_leaf_reach]
+  set span [ord::microns_to_dbu $::clock_leaf_span]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+      lassign [pin_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [pin_center $buffer] x y
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {abs($x - $centre_x) + abs($y - $centre_y) > $reach || $spread > $span}]
+}
+
+proc mend_leaves {size} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst] || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set flops {}
+    set dummies {}
+    set other 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set load_output [$load findITerm Y]
+      if {[is_flop $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+      } elseif {[string match clkload* [$load getName]] && $load_output ne "NULL" && [$load_output getNet] eq "NULL"} {
+        lappend dummies $load
+      } else {
+        set other 1
+      }
+    }
+    if {!$other && [llength $flops] > 0 && [leaf_is_poor $inst]} {
+      lappend leaves [list $inst $input $output $flops $dummies]
+    }
+  }
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf inst input output flops dummies
+    set master [[$inst getMaster] getName]
+    set name clkbuf_mend_[$output getId]
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set index 0
+    foreach group [split_sinks $flops $size $::clock_leaf_span] {
+      buffer_group $input $group $master ${name}_$index
+      incr index
+    }
+    incr added $index
+  }
+  puts "tree: [llength $leaves] leaf buffers far from or spread over their flops replaced by $added"
 }

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/clock_procs.tcl
 # The tree was balanced with M5 wires. Routed freely, the clock nets took M2
 # to M4 in places and came up to 104 ps later at FF, most behind the gates.
 # The congestion passes move even the nets held to M5 to M7 down again (up to
@@ -50,36 +51,63 @@ repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
 
 # SPREAD
-# Cells whose centre lies in grt_spread_window (x0 y0 x1 y1, um) get
-# grt_spread_padding sites of padding on each side before legalization. Detailed
-# routing of the last run left all of its 41 violations at the mouth of the
-# channel between u_chan[4] and u_chan[5], where about 140 read-multiplexer
-# cells of five and six pins, their buffers and hold cells meet the pins of
-# the two SRAMs; spreading them gives the router more tracks per pin there.
-if {[llength $grt_spread_window] == 4} {
-  lassign [lmap v $grt_spread_window {ord::microns_to_dbu $v}] wx0 wy0 wx1 wy1
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
+# Detailed routing leaves its last violations at the north mouths of the
+# channels between the channel SRAMs, where read-multiplexer cells of five and
+# six pins, their buffers and hold cells meet the pins of two SRAMs. Padding a
+# window over one mouth (x 128 to 146 um) moved that run's 41 violations to the
+# next mouth and just west of the window (97 violations at two mouths). Every
+# mouth therefore gets a window: between two SRAMs of grt_spread_macros whose
+# facing edges lie grt_spread_gap (least and most, um) apart, from grt_spread_side um
+# inside each SRAM's edge and from the SRAMs' top to grt_spread_depth um above
+# it. Cells whose centre lies in a window get grt_spread_padding sites of
+# padding on each side before legalization.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match $grt_spread_macros [$inst getName]]} {
+    lappend srams [$inst getBBox]
+  }
+}
+set windows {}
+foreach left $srams {
+  foreach right $srams {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {$gap >= [ord::microns_to_dbu [lindex $grt_spread_gap 0]] && $gap <= [ord::microns_to_dbu [lindex $grt_spread_gap 1]]
+        && [$left yMax] == [$right yMax]} {
+      lappend windows [list [expr {[$left xMax] - [ord::microns_to_dbu $grt_spread_side]}] [$left yMax] \
+        [expr {[$right xMin] + [ord::microns_to_dbu $grt_spread_side]}] [expr {[$left yMax] + [ord::microns_to_dbu $grt_spread_depth]}]]
     }
-    set box [$inst getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {[llength $windows] == 0} {
+  error "grt: no channel between the SRAMs of $grt_spread_macros"
+}
+set names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [pin_center $inst] cx cy
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
     if {$cx >= $wx0 && $cx <= $wx1 && $cy >= $wy0 && $cy <= $wy1} {
       lappend names [$inst getName]
+      break
     }
   }
-  set cells {}
-  foreach name $names {
-    set cells [concat $cells [get_cells -quiet $name]]
-  }
-  if {[llength $names] == 0 || [llength $cells] != [llength $names]} {
-    error "grt: [llength $names] cells in the spread window, [llength $cells] found by name"
-  }
-  set_placement_padding -instances $cells -left $grt_spread_padding -right $grt_spread_padding
-  puts "grt: [llength $names] cells in the spread window get $grt_spread_padding sites of padding on each side"
 }
+set cells {}
+foreach name $names {
+  set cells [concat $cells [get_cells -quiet $name]]
+}
+if {[llength $names] == 0 || [llength $cells] != [llength $names]} {
+  error "grt: [llength $names] cells in the spread windows, [llength $cells] found by name"
+}
+set_placement_padding -instances $cells -left $grt_spread_padding -right $grt_spread_padding
+foreach window $windows {
+  puts "grt: spread window [join [lmap v $window {format %.2f [ord::dbu_to_microns $v]}] { }] um"
+}
+puts "grt: [llength $names] cells in [llength $windows] spread windows get $grt_spread_padding sites of padding on each side"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

@@ -58,6 +58,7 @@ clock_tree_synthesis -clk_nets [join [concat $port_nets $gated_nets]] -root_buf 
   -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 tree_for_clones $clock_cluster_size
+mend_leaves $clock_cluster_size
 set core [$block getCoreArea]
 
 # The builder may clone a gate with many sinks, and hangs the clone's clock pin

@@ -88,3 +88,48 @@ Open points
   sign-off's clock check.
 - The feeds change 20 pins in each of the last rounds without settling further, since a delay chain moves in steps
   of one cell.
+
+Second change: far feeds and poor leaves
+----------------------------------------
+
+The third whole sign-off run (layout of aee98ad) found 129.3 ps of clock slew at TT on 151 flop clock pins against
+60 ps, and 377 ps of slew at the inputs of two feed buffers against 320 ps. Both came from the tree script:
+
+- The 151 pins sat on 12 leaf nets of the scheduler's gated subtrees (``pending_clk``, ``active_clk``). The tree
+  builder's H-tree had put their leaf buffers near the subtree's root, up to 100 um from their flops, and some leaves
+  spread 11 to 16 flops over up to 60 x 57 um.
+- The feed taps were shared by fanout alone, so the tap beside the port buffer (x 1.8 um) drove seven feeds from
+  x 140 to 240 um.
+
+Change (flow of this record's commit):
+
+- A leaf buffer of the builder more than 25 um from the centre of its flops, or whose flops span more than 50 um
+  (half perimeter), is replaced by buffers of its size on the same parent net, one at the centre of each part of its
+  flops (parts of at most 12 flops within 50 um); the builder's dummy loads on it go. Levels stay as they were, so
+  the gates' leads still come from the measured subtrees. 41 leaves were replaced by 88.
+- A tap takes a feed only if the feed's pin lies within 60 um of every feed that it drives already; a new tap still
+  stands beside its source, and relay buffers stand at most 80 um apart on the way to a distant first feed.
+
+Figures at TT from the tree stage's database with clock wires estimated on M5 (a probe session, before timing
+repair), the previous tree against this one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree of aee98ad
+     - this tree
+   * - flop clock pins over 60 ps
+     - 166 of 11,346, worst 168.2 ps
+     - 0, worst 37.9 ps
+   * - SRAM and lane clock pins over 60 ps
+     - 20, worst 78.8 ps
+     - 12, worst 78.8 ps
+   * - worst slew at another clock input (tap, relay, feed)
+     - 371.8 ps at ``clkfeed_early_30/A``
+     - 175.8 ps at ``clkfeed_early_134/A``
+
+The SRAM clock pins keep a slew near 79 ps in this estimate where a delay chain ends in its weak buffer
+(``BUFx2``) at the pin; the routed layout's figure is the sign-off's. The free flops of ``core_clk`` at SS after
+timing repair span 333.2 to 361.0 ps (325.9 to 352.4 before), and all flops reach up to 382.8 ps, so insertion at
+SS stays over 350 ps before routing.

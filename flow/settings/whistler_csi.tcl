@@ -7,6 +7,11 @@ set abc_delay_ps 1250
 set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 1.08
+# The outline is frozen with the pin-order record: a core of 5,622 sites by
+# 374 rows, a die of 305.748 x 204.120 um. The floorplan takes it as given and
+# reports the starting utilization that it yields; with the list empty, the
+# core is sized from the synthesized area at core_utilization instead.
+set core_size {303.588 201.960}
 set sram_channel 14.0
 set lane_gap 4.0
 set lane_row_gap 36.0
@@ -36,6 +41,10 @@ set clock_leaf_lead 60.0
 set clock_leaf_tolerance 20.0
 set clock_tap_buffer BUFx12_ASAP7_75t_SL
 set clock_tap_fanout 6
+set clock_tap_reach 60.0         ;# um, Manhattan, between the feeds of one tap
+set clock_tap_relay 80.0         ;# um, Manhattan, most wire that a tap or relay drives to its feeds
+set clock_leaf_reach 25.0        ;# um, leaf buffer to its flops' centre
+set clock_leaf_span 50.0         ;# um, half perimeter of a leaf's flops
 set clock_feed_buffer BUFx8_ASAP7_75t_SL
 set clock_feed_delay 50.0       ;# ps, tap and feed buffer, first guess
 set clock_wire_drive 0.1        ;# ps/um, feed buffer into M5
@@ -55,9 +64,16 @@ set top_route_adjustment 0.15
 # estimate (0.0 and -0.9 ps there), and 560 pins over the slew limit at SS.
 set grt_setup_margin 25.0
 set grt_hold_margin 22.0
-set grt_slew_margin 10
+# With a slew margin of 10%, the layout of aee98ad still had 6 data pins at 320
+# to 353 ps at SS: extraction read up to 22% more than this estimate there.
+set grt_slew_margin 20
 set grt_cap_margin 10
-set grt_spread_window {128.0 86.0 146.0 98.0}
+set grt_spread_macros u_chan_store.u_chan*
+# The last runs' violations lay within 2 um of the channels' edges and 13 um
+# above the SRAMs' top.
+set grt_spread_gap {10.0 20.0}
+set grt_spread_side 3.0
+set grt_spread_depth 13.0
 set grt_spread_padding 2
 
 # Each threshold voltage has its own implant, so every gap takes the fill of
