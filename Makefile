@@ -335,7 +335,9 @@ accuracy:
 # SINGLE STAGES
 # A stage script runs by itself on a saved database, in a folder of its own,
 # for example: make stage-top TOP_DIR=build/try SCRIPT=flow/top_tree.tcl INPUT=build/try/3_place.odb
+# (STAGE_SETTINGS=FILE reads another copy of the settings).
 .PHONY: stage-top
 stage-top:
 	mkdir -p $(TOP_DIR)/reports
-	$(TOP_ENV) INPUT=$(INPUT) flow/run.sh $(TOP_DIR)/logs/$(notdir $(basename $(SCRIPT))).log $(OPENROAD) $(SCRIPT)
+	$(TOP_ENV) $(if $(STAGE_SETTINGS),SETTINGS=$(STAGE_SETTINGS)) INPUT=$(INPUT) \
+	  flow/run.sh $(TOP_DIR)/logs/$(notdir $(basename $(SCRIPT))).log $(OPENROAD) $(SCRIPT)

@@ -144,6 +144,16 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 45 (written)
      - 61,356 (12,114)
+   * - top, frozen outline, leaf buffers mended, feed taps by distance, every channel mouth spread, flow of
+       ``7e295ae``
+     - ``top_routing.rst`` (tenth run), ``top_clock_tree.rst``, ``top_signoff.rst`` (fourth run)
+     - GDS; whole sign-off run: SIGNOFF OPEN on routing, LVS and the goals
+     - +22.7
+     - 0
+     - +8.9
+     - 0
+     - 25 (written)
+     - 61,313 (12,085)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
@@ -182,7 +192,8 @@ from the wall time of a make run that held the stage, before the flow kept per-s
    * - routing (global, repair, fill, detailed)
      - 261
      - about 900 to global route and repair; route stage 6,010 on 12 threads (nine passes of detailed routing);
-       on the run of ``aee98ad``, global route and repair 1,995 and route stage 2,616, on 12 threads
+       on the run of ``aee98ad``, global route and repair 1,995 and route stage 2,616, on 12 threads; on the run
+       of ``7e295ae``, 1,898 and 2,914 (eight passes)
    * - ECO (extraction 73; repair about 480; incremental detailed route about 1,000 a pass, on 12 threads)
      - not run
      - stopped in pass 3 after about 3,500

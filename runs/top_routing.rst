@@ -470,3 +470,68 @@ eighth run, which meets timing, stands.
 Next: the channel mouths need room for the wires rather than for the cells, for example a placement blockage of
 partial density over each mouth, and the setup lost to spreading needs the margin back; the ECO stage can then
 mend what is left on the routed database.
+
+Tenth run: the frozen outline, the mended tree and every channel mouth spread
+----------------------------------------------------------------------------
+
+Flow of commit 7e295ae, from the floorplan on (the synthesis of 0a37c4a's RTL is unchanged), on 12 threads:
+
+- The floorplan takes the frozen core, 303.588 x 201.960 um (die 305.748 x 204.120 um), from the settings;
+  starting utilization 53.0%.
+- The clock tree mends the builder's poor leaves and places feed taps by distance, with relays
+  (``top_clock_tree.rst``, second change).
+- The global-route stage pads every cell at the north mouth of each of the four channels between channel SRAMs:
+  from 3 um inside each SRAM's edge and from the SRAMs' top to 13 um above it, found from the SRAMs' places
+  (3,621 cells, two sites on each side), and repairs slew and load with a 20% margin (10% before, which left 6
+  data pins up to 353 ps at SS after extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - cells
+   * - placement
+     - +14.6
+     - -4.8
+     - 75,148
+   * - clock tree, after repair
+     - +1.9
+     - +14.7
+     - 85,366
+   * - global route, after repair and spread (estimate)
+     - +8.2
+     - +11.5
+     - 88,986
+   * - final, extracted
+     - +22.7
+     - +3.2
+     - 88,986
+
+The final stage's hold figure is its own, on the FF extraction; sign-off's slack check read +8.9 ps at FF
+(``top_signoff.rst``, fourth run). The global route's repair reached +25.1 ps; after the spread and the incremental route the estimate's worst path
+was the input path from ``srs_valid`` to the scheduler's pending gate (+8.2 ps), two of whose gates stand in the
+east window. Extraction read that layout 14.5 ps better than the estimate on setup, where the last run had read it
+15.5 ps worse. Detailed routing (``droute_end_iter`` 8; the route stage took 2,914 s) peaked at 41.8 GB::
+
+   pass   violations
+   0      29,638
+   1       7,411
+   2       6,235
+   3         892
+   4         435
+   5         155
+   6          89
+   7          47
+   8          25
+
+Of the 25, 22 lie at three channel mouths (x 88.0, 124.0 and 134.6 to 136.8 um, y 89.6 to 95.0 um): end-of-line,
+spacing and cut-spacing misses and two shorts on M2 to M4 between the SRAMs' read-data nets and their neighbours.
+The other three are one short on M6 and V6 at (153.67, 156.56) um, where a mended clock leaf net of the
+scheduler's ``active_clk`` crosses lane ``u_lane[1]`` and meets the lane's VSS strap. The count was still falling
+by about half a pass when the stage ended.
+
+A trial of the same stage that left cells on paths with less than 60 ps of setup slack unpadded (95 of 3,621) and
+repaired setup once more after the spread ended the global route at +25.5 and +10.8 ps; it was not routed, since
+the run above met timing after extraction, and the change was not kept.

@@ -340,3 +340,82 @@ Own checks on the same layout (``make -k checks``):
   wide against the frozen 305.748 um.
 - Scan shift passes through all 16 chains (12,036 flops; 330 in the ring domain's chain, 622 to 794 in the
   others), and the four-state simulation passes.
+
+Fourth whole run: the layout of 7e295ae
+---------------------------------------
+
+The top was built again from the floorplan with the flow of commit 7e295ae (``top_routing.rst``, tenth run): the
+frozen outline as a fixed core, the clock tree's poor leaves mended and its feed taps grouped by distance with
+relays (``top_clock_tree.rst``), every channel mouth spread at global routing, and detailed routing ended after eight
+passes with 25 violations. The RTL and the lane's GDS are those of the third run, so the lane's last whole run
+(SIGNOFF PASS) still stands for the ``levels`` check.
+
+The first run on this layout (19 minutes on the default jobs, beside the own checks and a CI run) ended
+``SIGNOFF FAIL`` with 23 checks passed: the pending rows of slew, clock slew, VSS drop and M4.AUX.3 had nothing left
+under them. Those four rows were removed, the routing and LVS rows were given the new figures, and the run was
+repeated with ``--record`` (42 minutes on 6 jobs, beside a routing run that swapped; the record check is not
+applicable in a recording run). It gave (excerpt, notes left out)::
+
+   PASS  rtl          6 of 6 items passed, 402 s
+   PASS  electrical   13 of 13 items passed, 470 s
+   PASS  slack        36 of 36 items passed, 472 s
+   OPEN  lvs          6 of 7 items passed, 588 s
+   PASS  clocks       16 of 16 items passed, 1188 s
+   PASS  ir           2 of 2 items passed, 1336 s
+   PASS  gatesim      18 of 18 items passed, 1473 s
+   OPEN  routing      3 of 14 items passed, 2095 s
+   PASS  mutants      2 of 2 items passed, 2481 s
+   PASS  drc          3 of 3 items passed, 2484 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 3 items passed, 0 s
+   SIGNOFF OPEN whistler_csi (not signed off): 26 passed; open: routing, lvs, goals; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure and place
+   * - slack
+     - pass
+     - setup +22.7 ps at SS, hold +8.9 ps at FF, in both modes (+9.3 and +9.3 ps on the third run's layout)
+   * - electrical
+     - pass
+     - no pin over 320 ps at any corner (11 at SS on the third run's layout)
+   * - clocks
+     - pass
+     - clock slew 32.5 ps against 60 ps at TT (129.3 ps on 151 pins before), skew 57.5 ps
+   * - ir
+     - pass
+     - 2.21% (13.9 mV) against 2.5% (VSS 2.535% before)
+   * - drc
+     - pass
+     - the two M4.AUX.3 markers are gone with the routing spot
+   * - routing
+     - open
+     - 25 violations: 23 end-of-line, spacing, cut-spacing and short misses on M2 to M4 and V3 at the north mouths
+       of the channels between ``u_chan[2]`` and ``u_chan[3]`` (x 88.0 um) and between ``u_chan[4]`` and
+       ``u_chan[5]`` (x 124.0 to 136.8 um), y 89.6 to 95.0 um; 2 at one short on M6 at (153.67, 156.56) um, where a
+       mended clock leaf net of the scheduler's ``active_clk`` crosses lane ``u_lane[1]`` and meets its VSS strap
+   * - lvs
+     - open
+     - 3 shorts, those of the routing violations (12 before)
+   * - goals
+     - open
+     - unchanged: 512 and 2,673 cycles against goals set for 4 lanes
+   * - power
+     - pass
+     - 106.6 mW on the workload
+
+Own checks on the same layout (``make -k checks``, all passed):
+
+- Flat timing passes setup (+22.7 ps at SS), hold (+8.2 ps at FF in func, +6.4 ps in shift) and every lane
+  crossing in both modes, and the core clock's insertion (347.6 ps at SS, 273.9 at TT, 234.0 at FF, against 350)
+  and skew (68.6, 52.7 and 45.8 ps against 80). The clock slew is reported but not judged, since the SDC sets no
+  clock-path transition limit (worst 160.3 ps at SS, at the output of ``clkpad_early_31_0``, a delay chain's last
+  buffer at an SRAM clock pin). The per-macro clock table is ``whistler_csi_macro_clock.rst``.
+- The layout check passes hold-buffer area (8.51%), SLVT share (2.74%), starting utilization (53.0% of a
+  61,313 um2 core), pin faults, the pin order (no pin changed against the record) and layers.
+- Scan shift passes through all 16 chains (12,036 flops; 330 in the ring domain's chain, 610 to 795 in the
+  others), and the four-state simulation passes.
