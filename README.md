@@ -101,7 +101,8 @@ Done:
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
 - CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 7e295ae: 9 steps in
   about 54 minutes beside a sign-off run, the own checks and a routing run (about 29 minutes alone on deaf560).
-  The commits after it change only records, documents and the pending list.
+  The commits after it change only records, documents, the pending list and the Makefile's target for a
+  single trial stage (`stage-top`), which CI does not use.
 
 Open:
 - Top routing: 25 violations in sign-off after eight passes of detailed routing (102 on the last layout), 23 of
