@@ -154,6 +154,15 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 25 (written)
      - 61,313 (12,085)
+   * - top, ECO stage on that route (the grid and final stages do not read it)
+     - ``top_routing.rst``
+     - ECO database; stage's own figures
+     - +23.3
+     - 0
+     - +8.4
+     -
+     - 6 (not written to the GDS)
+     - 61,313 (12,086)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.

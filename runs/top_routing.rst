@@ -535,3 +535,30 @@ by about half a pass when the stage ended.
 A trial of the same stage that left cells on paths with less than 60 ps of setup slack unpadded (95 of 3,621) and
 repaired setup once more after the spread ended the global route at +25.5 and +10.8 ps; it was not routed, since
 the run above met timing after extraction, and the change was not kept.
+
+ECO stage on the tenth run's routed database
+--------------------------------------------
+
+``make eco-top`` (flow of 7e295ae, 12 threads) ran on the tenth run's ``5_route.odb`` after sign-off had read that
+layout, and for the first time on the top it ended its route: one run, 2,047 s, no DRT-1231. Its ECO settings are
+still those of the first spot (cells within x 128 to 146 um and y 86 to 98 um padded: 737 cells). Repair on the
+extracted wires added 10 cells; the global router took up the wires of 260 nets and the router's 25 violations
+named 14 nets (13 wires taken up). Its incremental detailed route::
+
+   pass   violations
+   0       3,941
+   1         867
+   2         628
+   3         262
+   4         135
+   5          77
+   6          13
+   7          10
+   8           6
+
+Left: three shorts on M2 at the mouth between ``u_chan[4]`` and ``u_chan[5]`` (x 123.6 and 136.8 um, y 92.8 to
+95.7 um), one M3 spacing miss to VSS at (136.37, 96.68) um, and the short on M6 at (153.65, 156.48) um where the
+clock leaf net ``clkbuf_mend_79897_1_net`` crosses lane ``u_lane[1]`` and meets its VSS strap (two violations),
+which neither route mended. The stage's own figures after it: setup +23.3 ps, hold +8.4 ps. The grid and final
+stages still read ``5_route.odb``, so this database is not in the GDS that sign-off read; making the ECO's output the
+grid stage's input is a flow change not yet made.

@@ -76,7 +76,8 @@ Done:
   detailed-route stage from that database that ends after `droute_end_iter` passes (`flow/top_route.tcl`), a
   scripted ECO stage for the routed database (`flow/top_eco.tcl`, `make eco-top`: slew, setup and hold repaired on
   the extracted layout, the cells at a routing spot spread, the router's violations and the repair's nets routed
-  again; it has not yet ended on the top), a grid stage that draws the M8 and M9 meshes again on the routed
+  again; on the top it ended once, with 25 violations taken to 6, and its output does not yet feed the grid
+  stage), a grid stage that draws the M8 and M9 meshes again on the routed
   database (`flow/top_grid.tcl`, `make grid-top`) and the final stage with GDS (`make final-top`).
 - RTL change after freeze (commit 0a37c4a): registers that the RTL held twice are held once, two-entry arrays are
   packed and the result stream's state registers keep their encoding, since the sign-off comparison of registers
@@ -99,17 +100,19 @@ Done:
   (`runs/top_signoff.rst`); on the third run's they failed on the core clock's insertion and skew at SS and on the
   pin positions.
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
-- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 7e295ae: 9 steps in
-  about 54 minutes beside a sign-off run, the own checks and a routing run (about 29 minutes alone on deaf560).
-  The commits after it change only records, documents, the pending list and the Makefile's target for a
-  single trial stage (`stage-top`), which CI does not use.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 338d693, 9 steps in
+  about 28 minutes beside the ECO run, and on 7e295ae, the flow change, in about 54 minutes beside a sign-off run,
+  the own checks and a routing run (about 29 minutes alone on deaf560). The commit after it changes only records
+  and this README.
 
 Open:
 - Top routing: 25 violations in sign-off after eight passes of detailed routing (102 on the last layout), 23 of
   them at the north mouths of the channels between `u_chan[2]` and `u_chan[3]` and between `u_chan[4]` and
   `u_chan[5]`, where both SRAMs' read-data nets meet their neighbours, and one short where a clock leaf net crosses
   lane `u_lane[1]` on M6 and meets its VSS strap; hence 3 LVS shorts. The count still halved with each of the last
-  passes. The ECO stage has not yet ended a route on the top.
+  passes. The ECO stage (`make eco-top`), run on that routed database afterwards, ended its route for the first
+  time on the top, with 6 violations left (the clock net's short over the lane among them); the grid and final
+  stages do not yet read its output, so sign-off has not judged it (`runs/top_routing.rst`).
 - Timing margin: setup +22.7 ps and hold +8.9 ps in sign-off; the global route's setup estimate was 14.5 ps
   pessimistic on this layout and 15.5 ps optimistic on the last, so it does not predict the sign-off.
 - Clock tree: insertion 347.6 ps and skew 68.6 ps at SS against 350 and 80 ps (own check), close to the limit on
