@@ -144,7 +144,9 @@ levels and holds them to the floorplan with `scripts/check_floorplan.py`. Other 
 `make route-lane`, `make views-lane`, `make place-top`, `make route-top`, `make eco-top`, `make grid-top`,
 `make power-sources` (the IR-drop bump points from the grid stage's straps), `make final-top`,
 `make signoff` (every level from a clean checkout to GDS, both sign-off runs, then `make checks`), `make selftest`
-and `make accuracy` for the model's accuracy run. Builds go to `build/`.
+and `make accuracy` for the model's accuracy run. Builds go to `build/`. Runs repeat exactly at a fixed thread
+count: the top's recorded layout was built with `THREADS=12` (the Makefile's default is 8, which places and routes
+differently).
 
 | folder | contents |
 | --- | --- |
