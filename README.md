@@ -102,7 +102,7 @@ Done:
 - The pin-order record of the three south interfaces (`doc/pin_order.csv`, from `scripts/pin_order.py`).
 - CI (`.ci/run`, which runs `make ci`) passed on a clean clone with an empty HOME on commit 338d693, 9 steps in
   about 28 minutes beside the ECO run, and on 7e295ae, the flow change, in about 54 minutes beside a sign-off run,
-  the own checks and a routing run (about 29 minutes alone on deaf560). The commit after it changes only records
+  the own checks and a routing run (about 29 minutes alone on deaf560). The commits after it change only records
   and this README.
 
 Open:
