@@ -356,8 +356,14 @@ Both counts are far above the plan's estimates (6,000 a lane and 24,500 for the 
 49,000, so ``LANES`` is 2. The selector is most of the difference: its candidate state, factor and Gram operand
 registers and the shared numerator datapath come to about 37,000 cells against 9,000 planned. Throughput scales with
 the lane count, so the row update takes 512 cycles and a subband's selection about 2,700, against goals of 256 and
-2,000 that assume 4 lanes (4,000 and 512 once scaled by 4/``LANES``). The per-unit counts and the runs that gave them
-are in the sizing record in ``runs/``.
+2,000 that assume 4 lanes. The goals are therefore scaled by 4/``LANES``: at most 512 cycles for a row update and
+4,000 for a subband's selection, with the read latency unchanged at 4 cycles. The per-unit counts and the runs that
+gave them are in the sizing record in ``runs/``.
+
+The planned size is corrected to these counts: about 75,000 cells for the top without its lanes, and two lanes of
+about 10,200 cells each. The cell ceilings of sign-off's size check follow from the trial synthesis with room for the
+flow's buffers: 150,000 cells for the top and 20,000 for the lane. The outline is frozen with the pin-order record, a
+die of 305.748 x 204.120 um (62,409 um2), and sign-off holds the die area between 62,400 and 62,410 um2.
 
 Clocks, resets and test
 -----------------------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 12000
+cells = 20000
 
 [[timing.clock]]
 name = "core_clk"

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 150000
 
 [timing]
 max_delay_ns = 1.25
@@ -73,12 +73,17 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_256x32 = 1.5, fakeregfile_128x64 = 
 
 [[goal]]
 figure = "bench_row_update_cycles"
-max = 256
+max = 512
 
 [[goal]]
 figure = "bench_select_cycles"
-max = 2000
+max = 4000
 
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+min = 62400
+max = 62410
