@@ -14,7 +14,7 @@ BUILD := build/flow
 LANE_DIR := $(BUILD)/$(LANE)
 TOP_DIR := $(BUILD)/$(TOP)
 LIB_DIR := $(BUILD)/lib
-THREADS := 8
+THREADS ?= 8
 .DEFAULT_GOAL := place-top
 
 LANE_RTL := rtl/$(LANE).sv
@@ -23,8 +23,12 @@ LANE_SDC ?= constraints/$(LANE).func.sdc
 TOP_SDC ?= constraints/$(TOP).func.sdc
 
 STAMP := $(PYTHON_EXE) flow/stamp.py
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
-ODB_PYTHON := openroad -no_init -exit -threads $(THREADS) -python
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+ODB_PYTHON = openroad -no_init -exit -threads $(THREADS) -python
+
+# Each stage runs on the thread count that its level's settings give it, since
+# placement and routing differ with the count.
+threads = $(or $(shell sed -n 's/^set $(2)_threads \([0-9][0-9]*\)$$/\1/p' flow/settings/$(1).tcl),$(error flow/settings/$(1).tcl sets no $(2)_threads))
 TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V)
 
 # Kit views are unpacked once, outside the repository, for the tools that
@@ -74,6 +78,7 @@ $(LANE_DIR)/floorplan.sum: $(LANE_DIR)/1_synth.v FORCE
 	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/scan.py flow/pins.py flow/lane_floorplan.tcl flow/lane_pdn.tcl \
 	  flow/settings/$(LANE).pins flow/settings/$(LANE).tcl#FLOORPLAN -- "$(TOOLS)" "$(LANE_ENV)"
 
+$(LANE_DIR)/2_floorplan.odb: THREADS = $(call threads,$(LANE),floorplan)
 $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/floorplan.sum
 	$(LANE_ENV) flow/run.sh $(LANE_DIR)/logs/2_1_scan.log $(ODB_PYTHON) flow/scan.py swap $(LANE_DIR)/1_synth.v $(LANE_DIR)/2_1_scan.odb
 	$(LANE_ENV) INPUT=$(LANE_DIR)/2_1_scan.odb flow/run.sh $(LANE_DIR)/logs/2_2_core.log $(OPENROAD) flow/lane_floorplan.tcl
@@ -87,6 +92,7 @@ $(LANE_DIR)/place.sum: $(LANE_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/gpl.tcl flow/scan.py flow/place.tcl flow/report.tcl \
 	  flow/settings/$(LANE).tcl#PLACEMENT -- "$(TOOLS)" "$(LANE_ENV)"
 
+$(LANE_DIR)/3_place.odb: THREADS = $(call threads,$(LANE),place)
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/place.sum
 	$(LANE_ENV) INPUT=$(LANE_DIR)/2_floorplan.odb flow/run.sh $(LANE_DIR)/logs/3_1_gpl.log $(OPENROAD) flow/gpl.tcl
 	$(LANE_ENV) flow/run.sh $(LANE_DIR)/logs/3_2_stitch.log $(ODB_PYTHON) flow/scan.py stitch $(LANE_DIR)/3_1_gpl.odb $(LANE_DIR)/3_gpl.odb
@@ -99,6 +105,7 @@ $(LANE_DIR)/cts.sum: $(LANE_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/cts.tcl flow/report.tcl \
 	  flow/settings/$(LANE).tcl#PLACEMENT flow/settings/$(LANE).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(LANE_ENV)"
 
+$(LANE_DIR)/4_cts.odb: THREADS = $(call threads,$(LANE),cts)
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.sum
 	$(LANE_ENV) INPUT=$(LANE_DIR)/3_place.odb flow/run.sh $(LANE_DIR)/logs/4_cts.log $(OPENROAD) flow/cts.tcl
 
@@ -106,6 +113,7 @@ $(LANE_DIR)/route.sum: $(LANE_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/route.tcl flow/report.tcl \
 	  flow/settings/$(LANE).tcl#PLACEMENT flow/settings/$(LANE).tcl#ROUTING -- "$(TOOLS)" "$(LANE_ENV)"
 
+$(LANE_DIR)/5_route.odb: THREADS = $(call threads,$(LANE),route)
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.sum
 	$(LANE_ENV) CLOCK_TREE_BUILT=1 INPUT=$(LANE_DIR)/4_cts.odb flow/run.sh $(LANE_DIR)/logs/5_route.log $(OPENROAD) flow/route.tcl
 
@@ -117,6 +125,7 @@ views-lane: $(LANE_VIEWS)
 $(LANE_DIR)/final.sum: $(LANE_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_SCRIPTS) flow/final.tcl flow/views.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(LANE_ENV)"
 
+$(LANE_VIEWS): THREADS = $(call threads,$(LANE),route)
 $(LANE_VIEWS) &: $(LANE_DIR)/final.sum
 	$(LANE_ENV) CLOCK_TREE_BUILT=1 INPUT=$(LANE_DIR)/5_route.odb flow/run.sh $(LANE_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
 	$(LANE_ENV) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
@@ -148,6 +157,7 @@ $(TOP_DIR)/floorplan.sum: $(TOP_DIR)/1_synth.v $(BLOCK_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/scan.py flow/pins.py flow/macros.py flow/top_floorplan.tcl \
 	  flow/top_pdn.tcl flow/settings/$(TOP).pins flow/settings/$(TOP).tcl#FLOORPLAN -- "$(TOOLS)" "$(TOP_ENV)"
 
+$(TOP_DIR)/2_floorplan.odb: THREADS = $(call threads,$(TOP),floorplan)
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sum
 	$(TOP_ENV) flow/run.sh $(TOP_DIR)/logs/2_1_scan.log $(ODB_PYTHON) flow/scan.py swap $(TOP_DIR)/1_synth.v $(TOP_DIR)/2_1_scan.odb
 	$(TOP_ENV) INPUT=$(TOP_DIR)/2_1_scan.odb flow/run.sh $(TOP_DIR)/logs/2_2_core.log $(OPENROAD) flow/top_floorplan.tcl
@@ -162,6 +172,7 @@ place-top: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/gpl.sum: $(TOP_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/gpl.tcl flow/scan.py flow/settings/$(TOP).tcl#PLACEMENT -- "$(TOOLS)" "$(TOP_ENV)"
 
+$(TOP_DIR)/3_gpl.odb: THREADS = $(call threads,$(TOP),place)
 $(TOP_DIR)/3_gpl.odb: $(TOP_DIR)/gpl.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/2_floorplan.odb flow/run.sh $(TOP_DIR)/logs/3_1_gpl.log $(OPENROAD) flow/gpl.tcl
 	$(TOP_ENV) flow/run.sh $(TOP_DIR)/logs/3_2_stitch.log $(ODB_PYTHON) flow/scan.py stitch $(TOP_DIR)/3_1_gpl.odb $(TOP_DIR)/3_gpl.odb
@@ -169,6 +180,7 @@ $(TOP_DIR)/3_gpl.odb: $(TOP_DIR)/gpl.sum
 $(TOP_DIR)/place.sum: $(TOP_DIR)/3_gpl.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/place.tcl flow/report.tcl flow/settings/$(TOP).tcl#PLACEMENT -- "$(TOOLS)" "$(TOP_ENV)"
 
+$(TOP_DIR)/3_place.odb: THREADS = $(call threads,$(TOP),place)
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/3_gpl.odb flow/run.sh $(TOP_DIR)/logs/3_3_place.log $(OPENROAD) flow/place.tcl
 
@@ -179,6 +191,7 @@ $(TOP_DIR)/tree.sum: $(TOP_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_tree.tcl flow/clock_procs.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(TOP_ENV)"
 
+$(TOP_DIR)/4_1_tree.odb: THREADS = $(call threads,$(TOP),tree)
 $(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/tree.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/3_place.odb flow/run.sh $(TOP_DIR)/logs/4_1_tree.log $(OPENROAD) flow/top_tree.tcl
 
@@ -186,6 +199,7 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/4_1_tree.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_cts.tcl flow/clock_procs.tcl flow/report.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(TOP_ENV)"
 
+$(TOP_DIR)/4_cts.odb: THREADS = $(call threads,$(TOP),tree)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/4_1_tree.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/top_cts.tcl
 
@@ -193,6 +207,7 @@ $(TOP_DIR)/grt.sum: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_grt.tcl flow/clock_procs.tcl flow/report.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
 
+$(TOP_DIR)/5_grt.odb: THREADS = $(call threads,$(TOP),grt)
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/grt.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/4_cts.odb flow/run.sh $(TOP_DIR)/logs/5_grt.log $(OPENROAD) flow/top_grt.tcl
 
@@ -200,6 +215,7 @@ $(TOP_DIR)/route.sum: $(TOP_DIR)/5_grt.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_route.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING flow/settings/$(TOP).tcl#DETAILED\ ROUTE -- "$(TOOLS)" "$(TOP_ENV)"
 
+$(TOP_DIR)/5_route.odb: THREADS = $(call threads,$(TOP),route)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_grt.odb flow/run.sh $(TOP_DIR)/logs/5_route.log $(OPENROAD) flow/top_route.tcl
 
@@ -219,6 +235,7 @@ $(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.odb FORCE
 # in 5_1_eco.access_nets and is run again, up to ECO_RUNS times; a run that
 # stops for any other reason, or lists no new net, fails the stage.
 ECO_RUNS ?= 6
+$(TOP_DIR)/5_1_eco.odb: THREADS = $(call threads,$(TOP),eco)
 $(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/eco.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_route.odb flow/run.sh $(TOP_DIR)/logs/5_1_extract.log $(OPENROAD) flow/top_extract.tcl
 	rm -f $(TOP_DIR)/5_1_eco.access_nets
@@ -232,17 +249,15 @@ $(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/eco.sum
 	done; exit 1
 
 # TOP GRID ECO
-# The M8 and M9 meshes are drawn again, denser and wider, on the routed
-# database; signals end at M7, so no signal wire changes. The ECO stage's
-# detailed route has not yet ended on the top, so the grid stage reads the
-# routed database unless told otherwise, for example
-# make grid-top TOP_GRID_INPUT=build/flow/whistler_csi/5_1_eco.odb
-TOP_GRID_INPUT ?= $(TOP_DIR)/5_route.odb
+# The M8 and M9 meshes are drawn again, denser and wider, on the ECO stage's
+# database; signals end at M7, so no signal wire changes.
+TOP_GRID_INPUT ?= $(TOP_DIR)/5_1_eco.odb
 grid-top: $(TOP_DIR)/5_2_grid.odb
 
 $(TOP_DIR)/grid.sum: $(TOP_GRID_INPUT) FORCE
 	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_grid.tcl flow/settings/$(TOP).tcl#GRID\ ECO -- "$(TOOLS)" "$(TOP_ENV)"
 
+$(TOP_DIR)/5_2_grid.odb: THREADS = $(call threads,$(TOP),grid)
 $(TOP_DIR)/5_2_grid.odb: $(TOP_DIR)/grid.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_GRID_INPUT) flow/run.sh $(TOP_DIR)/logs/5_2_grid.log $(OPENROAD) flow/top_grid.tcl
 
@@ -254,6 +269,7 @@ final-top: $(TOP_FINAL)
 $(TOP_DIR)/final.sum: $(TOP_ROUTED) $(LANE_DIR)/6_final.gds FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SCRIPTS) flow/final.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(TOP_ENV)" "$(LANE_ENV)"
 
+$(TOP_FINAL): THREADS = $(call threads,$(TOP),grid)
 $(TOP_FINAL) &: $(TOP_DIR)/final.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_ROUTED) flow/run.sh $(TOP_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
 	$(TOP_ENV) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" BLOCK_GDS=$(LANE_DIR)/6_final.gds \

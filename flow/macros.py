@@ -92,6 +92,18 @@ def main():
         blockage.setSoft()
         print(f"macros: soft blockage over the channel at x {west.xMax() / dbu:.3f}")
 
+    # CHANNEL MOUTHS
+    # Each channel's nets leave it at its north end, beside the pins of the
+    # cells there. Over each mouth, from mouth_side um beyond both channel
+    # edges up to mouth_depth um above the row, the placer may fill only
+    # mouth_density percent of the sites, so that the room goes to the wires.
+    side = um(setting["mouth_side"])
+    depth = um(setting["mouth_depth"])
+    for west, east in zip(boxes[0::2], boxes[1::2]):
+        blockage = odb.dbBlockage_create(block, west.xMax() - side, row_top, east.xMin() + side, row_top + depth)
+        blockage.setMaxDensity(setting["mouth_density"])
+        print(f"macros: {setting['mouth_density']:g}% blockage over the mouth at x {west.xMax() / dbu:.3f}")
+
     # The strips between the row's ends and the core's edges are too narrow
     # for logic: the placer packed the ingest there, far from its loads, and
     # its wires crowded the west end of the row. They too keep only buffers.

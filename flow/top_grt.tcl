@@ -50,64 +50,8 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
 
-# SPREAD
-# Detailed routing leaves its last violations at the north mouths of the
-# channels between the channel SRAMs, where read-multiplexer cells of five and
-# six pins, their buffers and hold cells meet the pins of two SRAMs. Padding a
-# window over one mouth (x 128 to 146 um) moved that run's 41 violations to the
-# next mouth and just west of the window (97 violations at two mouths). Every
-# mouth therefore gets a window: between two SRAMs of grt_spread_macros whose
-# facing edges lie grt_spread_gap (least and most, um) apart, from grt_spread_side um
-# inside each SRAM's edge and from the SRAMs' top to grt_spread_depth um above
-# it. Cells whose centre lies in a window get grt_spread_padding sites of
-# padding on each side before legalization.
-set block [ord::get_db_block]
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match $grt_spread_macros [$inst getName]]} {
-    lappend srams [$inst getBBox]
-  }
-}
-set windows {}
-foreach left $srams {
-  foreach right $srams {
-    set gap [expr {[$right xMin] - [$left xMax]}]
-    if {$gap >= [ord::microns_to_dbu [lindex $grt_spread_gap 0]] && $gap <= [ord::microns_to_dbu [lindex $grt_spread_gap 1]]
-        && [$left yMax] == [$right yMax]} {
-      lappend windows [list [expr {[$left xMax] - [ord::microns_to_dbu $grt_spread_side]}] [$left yMax] \
-        [expr {[$right xMin] + [ord::microns_to_dbu $grt_spread_side]}] [expr {[$left yMax] + [ord::microns_to_dbu $grt_spread_depth]}]]
-    }
-  }
-}
-if {[llength $windows] == 0} {
-  error "grt: no channel between the SRAMs of $grt_spread_macros"
-}
-set names {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  lassign [pin_center $inst] cx cy
-  foreach window $windows {
-    lassign $window wx0 wy0 wx1 wy1
-    if {$cx >= $wx0 && $cx <= $wx1 && $cy >= $wy0 && $cy <= $wy1} {
-      lappend names [$inst getName]
-      break
-    }
-  }
-}
-set cells {}
-foreach name $names {
-  set cells [concat $cells [get_cells -quiet $name]]
-}
-if {[llength $names] == 0 || [llength $cells] != [llength $names]} {
-  error "grt: [llength $names] cells in the spread windows, [llength $cells] found by name"
-}
-set_placement_padding -instances $cells -left $grt_spread_padding -right $grt_spread_padding
-foreach window $windows {
-  puts "grt: spread window [join [lmap v $window {format %.2f [ord::dbu_to_microns $v]}] { }] um"
-}
-puts "grt: [llength $names] cells in [llength $windows] spread windows get $grt_spread_padding sites of padding on each side"
+# LEGALIZATION
+# The channel mouths get their room from the floorplan's partial blockages.
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

@@ -18,6 +18,37 @@ set_propagated_clock [all_clocks]
 read_spef $level_dir/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $level_dir/${design}_$corner.lib
+# The abstract's obstructions end at the core's east edge, so the top routed
+# wires in the lane's 0.54 um margin there and shorted a lane strap on M6.
+# Each obstruction therefore covers the whole outline.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
+  set lef $level_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "views: no SIZE in $lef"
+  }
+  set lines {}
+  set in_obstruction 0
+  set widened 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*)RECT } $line -> indent]} {
+      set line "${indent}RECT  0 0 $width $height ;"
+      incr widened
+    }
+    lappend lines $line
+  }
+  if {$widened == 0} {
+    error "views: no obstruction in $lef"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $lines "\n"]
+  close $handle
+  puts "views: $widened obstructions widened to the outline, $width x $height um"
 }

@@ -147,8 +147,10 @@ def check_keepouts(level, block):
         for other, second in zip(macros[first + 1:], keepouts[first + 1:]):
             if overlap(box, second):
                 fail(f"{macros[first].getName()} and {other.getName()} overlap")
+    # A partial blockage (a density ceiling over a channel mouth) admits cells, so it is no keep-out.
     keepouts += [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in
-                 (blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft())]
+                 (blockage.getBBox() for blockage in block.getBlockages()
+                  if not blockage.isSoft() and blockage.getMaxDensity() == 0)]
     crowded = 0
     for inst in block.getInsts():
         if inst.isBlock() or not inst.isPlaced():

@@ -241,6 +241,79 @@ def check_layers(level, block, ceiling_by_signoff):
     detail(f"supply wires on {', '.join(supplies)}")
 
 
+# TOP WIRES OVER A PARTITION
+# The lanes own M1 to M6 under their outline, supply straps on M6 included, so a top wire or via on those layers
+# inside a lane's outline can touch the lane's own shapes. Wires are read as their centre lines, and vias and patches
+# at their points, which is enough to find a wire that enters the outline. A net's own wire onto a lane pin is
+# left out.
+PARTITION_TOP_LEVEL = 6
+PIN_REACH = 0.1  # um, around a lane pin that the net itself reaches
+
+
+def wire_pieces(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = layer = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            point = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            new = tuple(decoder.getPoint()[:2])
+            if point is not None:
+                yield layer.getRoutingLevel(), point, new
+            else:
+                yield layer.getRoutingLevel(), new, new
+            point = new
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            below = layer.getRoutingLevel() if layer is not None else 0
+            layer = decoder.getLayer()
+            if point is not None:
+                yield min(below, layer.getRoutingLevel()), point, point
+        elif opcode == odb.dbWireDecoder.RECT and point is not None:
+            yield layer.getRoutingLevel(), point, point
+
+
+def check_lane_crossings(block):
+    lanes = [inst for inst in block.getInsts() if inst.isBlock() and inst.getMaster().getName() == floorplan.LANE]
+    if not lanes:
+        floorplan.fail("no lane instance found")
+    outlines = [(inst.getName(), inst.getBBox()) for inst in lanes]
+    reach = int(PIN_REACH * block.getDbUnitsPerMicron())
+    crossings = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        pins = [term.getBBox() for term in net.getITerms() if term.getInst().isBlock()]
+        for level, start, end in wire_pieces(net.getWire()):
+            if level < 1 or level > PARTITION_TOP_LEVEL:
+                continue
+            low_x, high_x = sorted((start[0], end[0]))
+            low_y, high_y = sorted((start[1], end[1]))
+            for name, box in outlines:
+                if high_x > box.xMin() and low_x < box.xMax() and high_y > box.yMin() and low_y < box.yMax():
+                    inside = (max(low_x, box.xMin()), max(low_y, box.yMin()),
+                              min(high_x, box.xMax()), min(high_y, box.yMax()))
+                    if any(inside[0] >= pin.xMin() - reach and inside[2] <= pin.xMax() + reach and
+                           inside[1] >= pin.yMin() - reach and inside[3] <= pin.yMax() + reach for pin in pins):
+                        continue
+                    crossings.append(f"{net.getName()} on routing layer {level} inside {name} at "
+                                     f"({floorplan.microns(block, inside[0]):.3f}, {floorplan.microns(block, inside[1]):.3f})")
+                    break
+            else:
+                continue
+            break
+    for line in crossings:
+        floorplan.fail(f"top net {line}")
+    figure("lane_crossings", len(crossings), 0, not crossings)
+    detail(f"top nets inside a lane's outline on M1 to M{PARTITION_TOP_LEVEL}: {len(crossings)}")
+    details.extend(f"  {line}" for line in crossings[:200])
+
+
 def write_report(folder, level, path):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "layout.rpt"), "w") as handle:
@@ -278,6 +351,7 @@ def main():
     check_floorplan(level, block, path, not ceiling_by_signoff)
     if level == TOP:
         check_pin_order(block)
+        check_lane_crossings(block)
     check_layers(level, block, ceiling_by_signoff)
 
     write_report(folder, level, path)

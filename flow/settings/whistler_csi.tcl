@@ -2,6 +2,8 @@
 set abc_delay_ps 1250
 
 # FLOORPLAN
+# Each stage's thread count is fixed, since placement and routing differ with it.
+set floorplan_threads 8
 # The macros sit flush with the core's south edge, so the die keeps only a
 # narrow margin for the pins.
 set core_utilization 0.53
@@ -14,13 +16,23 @@ set core_margin 1.08
 set core_size {303.588 201.960}
 set sram_channel 14.0
 set lane_gap 4.0
-set lane_row_gap 36.0
+# With the lanes 36 um above the SRAM row, global routing filled M4 and M6 to
+# 90-99% over the whole band under them (x 50 to 160 um), where the operand
+# buses cross, against 55-78% elsewhere, and detailed routing left its last
+# violations where the channels' nets meet that band. Above the lanes the same
+# layers were 22-66% full, so the lanes stand 14 um higher.
+set lane_row_gap 50.0
 set small_macro_gap 10.0
 set small_macro_row_gap 6.0
 set macro_halo 1.08
+# Density ceiling (percent) over each channel's north mouth
+set mouth_side 6.0
+set mouth_depth 13.0
+set mouth_density 50.0
 set tap_distance 25
 
 # PLACEMENT
+set place_threads 8
 set signal_layers M2-M7
 set global_route_adjustment 0.25
 set place_density 0.45
@@ -28,6 +40,7 @@ set setup_margin 0.0
 set hold_margin 10
 
 # CLOCK TREE
+set tree_threads 8
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_port_buffer BUFx16f_ASAP7_75t_SL
@@ -57,6 +70,7 @@ set clock_hold_margin 15
 set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 
 # ROUTING
+set grt_threads 8
 set clock_layers M5-M7
 set top_route_adjustment 0.15
 # Repair at global routing (flow/top_grt.tcl). On the last run's routed layout,
@@ -68,13 +82,6 @@ set grt_hold_margin 22.0
 # to 353 ps at SS: extraction read up to 22% more than this estimate there.
 set grt_slew_margin 20
 set grt_cap_margin 10
-set grt_spread_macros u_chan_store.u_chan*
-# The last runs' violations lay within 2 um of the channels' edges and 13 um
-# above the SRAMs' top.
-set grt_spread_gap {10.0 20.0}
-set grt_spread_side 3.0
-set grt_spread_depth 13.0
-set grt_spread_padding 2
 
 # Each threshold voltage has its own implant, so every gap takes the fill of
 # its neighbours' flavour.
@@ -86,13 +93,14 @@ foreach vt {L R SL} {
 }
 
 # DETAILED ROUTE
-# Detailed routing ends after this many passes and saves its database; the
-# violations left are mended in the ECO stage. On the floorplan of 7877af4 the
-# count fell to 54 by the seventh pass and then stalled near 41, each later
-# pass taking about six minutes on one thread.
-set droute_end_iter 8
+# Detailed routing runs until no violation is left, up to the router's own
+# limit of 64 passes. At 12 threads it took up to 43.6 GB of this machine's
+# 47 GB, so it runs on fewer.
+set route_threads 8
+set droute_end_iter 64
 
 # ECO
+set eco_threads 8
 # The routed layout's slew, setup and hold misses are repaired on extracted
 # wires (eco_repair 1): slew and load by the design repair, setup by the moves
 # in eco_setup_moves, hold by delay cells. The margins are in ps and, for slew
@@ -115,13 +123,14 @@ set eco_drc_window 1.0
 set eco_drc_rounds 1
 set eco_window_max_pins 8
 # Cells in this window (x0 y0 x1 y1, um) get eco_spread_padding sites of
-# padding on each side and are placed again: the spot of the detailed
-# router's last 41 violations, x 134.4 to 137.1 um and y 89.5 to 94.1 um,
-# with a margin.
-set eco_spread_window {128.0 86.0 146.0 98.0}
+# padding on each side and are placed again. The channel mouths now get their
+# room at the floorplan, so no window is set.
+set eco_spread_window {}
 set eco_spread_padding 2
 
 # GRID ECO
+# The final stage runs with the grid's thread count.
+set grid_threads 8
 # The M8 and M9 meshes drawn again on the routed database: straps of
 # grid_upper_width um, grid_upper_gap um from the other net's (the kit's
 # largest width and its spacing for wide metal), VDD centre lines from the
