@@ -93,11 +93,12 @@ foreach vt {L R SL} {
 }
 
 # DETAILED ROUTE
-# Detailed routing runs until no violation is left, up to the router's own
-# limit of 64 passes. At 12 threads it took up to 43.6 GB of this machine's
-# 47 GB, so it runs on fewer.
+# Detailed routing runs until no violation is left. On the layout of 7e295ae
+# the count halved with each pass from the fifth (435, 155, 89, 47, 25), and a
+# stalled pass took about six minutes, so 30 passes bound the stage's time. At
+# 12 threads it took up to 43.6 GB of this machine's 47 GB, so it runs on 8.
 set route_threads 8
-set droute_end_iter 64
+set droute_end_iter 30
 
 # ECO
 set eco_threads 8
