@@ -287,6 +287,11 @@ power-sources: $(TOP_DIR)/5_2_grid.odb
 	$(ODB_PYTHON) flow/picture_boxes.py $< $*.boxes > /dev/null
 	$(PYTHON_EXE) flow/picture.py $*.boxes $@
 
+# The units, SRAMs, lanes and channels of a placed or routed database, for
+# example make build/flow/whistler_csi/6_final.units.png
+%.units.png: %.odb
+	$(ODB_PYTHON) flow/unit_picture.py $< $@
+
 # The routing layers of a GDS, for example make build/flow/whistler_csi/6_final.route.png
 %.route.png: %.gds
 	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1500

@@ -95,12 +95,15 @@ def main():
     # CHANNEL MOUTHS
     # Each channel's nets leave it at its north end, beside the pins of the
     # cells there. Over each mouth, from mouth_side um beyond both channel
-    # edges up to mouth_depth um above the row, the placer may fill only
+    # edges up to mouth_depth um above the row, global placement may fill only
     # mouth_density percent of the sites, so that the room goes to the wires.
+    # The blockage is soft, since the legalizer takes any other blockage as
+    # closed and then finds the tap cells under it outside the rows.
     side = um(setting["mouth_side"])
     depth = um(setting["mouth_depth"])
     for west, east in zip(boxes[0::2], boxes[1::2]):
         blockage = odb.dbBlockage_create(block, west.xMax() - side, row_top, east.xMin() + side, row_top + depth)
+        blockage.setSoft()
         blockage.setMaxDensity(setting["mouth_density"])
         print(f"macros: {setting['mouth_density']:g}% blockage over the mouth at x {west.xMax() / dbu:.3f}")
 

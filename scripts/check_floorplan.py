@@ -147,10 +147,8 @@ def check_keepouts(level, block):
         for other, second in zip(macros[first + 1:], keepouts[first + 1:]):
             if overlap(box, second):
                 fail(f"{macros[first].getName()} and {other.getName()} overlap")
-    # A partial blockage (a density ceiling over a channel mouth) admits cells, so it is no keep-out.
     keepouts += [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in
-                 (blockage.getBBox() for blockage in block.getBlockages()
-                  if not blockage.isSoft() and blockage.getMaxDensity() == 0)]
+                 (blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft())]
     crowded = 0
     for inst in block.getInsts():
         if inst.isBlock() or not inst.isPlaced():
@@ -275,10 +273,12 @@ def find_macro(block, pattern):
     return found[0]
 
 
-def channel_blocked(block, west, east):
+def channel_blocked(block, west, east, bottom, top):
     for blockage in block.getBlockages():
         box = blockage.getBBox()
-        if blockage.isSoft() and microns(block, box.xMin()) <= west + 0.01 and microns(block, box.xMax()) >= east - 0.01:
+        if blockage.isSoft() and blockage.getMaxDensity() == 0 and \
+                microns(block, box.xMin()) <= west + 0.01 and microns(block, box.xMax()) >= east - 0.01 and \
+                microns(block, box.yMin()) <= bottom + 0.01 and microns(block, box.yMax()) >= top - 0.01:
             return True
     return False
 
@@ -306,7 +306,7 @@ def check_macros(level, block):
             fail(f"the pins of {pair_names} do not face their shared channel")
         if not 12.0 <= channel <= 16.0:
             fail(f"the channel between {pair_names} is {channel:.1f} um wide")
-        if not channel_blocked(block, boxes[2 * pair][2], boxes[2 * pair + 1][0]):
+        if not channel_blocked(block, boxes[2 * pair][2], boxes[2 * pair + 1][0], boxes[2 * pair][1], boxes[2 * pair][3]):
             fail(f"no soft placement blockage covers the channel between {pair_names}")
     gram_west, gram_top = boxes[8][0], boxes[8][3]
     for name in ["u_factor[%d]." % index for index in range(4)] + ["u_norm."]:
