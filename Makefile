@@ -362,3 +362,4 @@ stage-top:
 	mkdir -p $(TOP_DIR)/reports
 	$(TOP_ENV) $(if $(STAGE_SETTINGS),SETTINGS=$(STAGE_SETTINGS)) INPUT=$(INPUT) \
 	  flow/run.sh $(TOP_DIR)/logs/$(notdir $(basename $(SCRIPT))).log $(OPENROAD) $(SCRIPT)
+include flow/handoff.mk
