@@ -198,10 +198,15 @@ proc tree_sources {net} {
   return $sources
 }
 
+# A distant feed hangs behind relays, so its wire is estimated as spans of at
+# most clock_tap_relay um with a relay between them, not as one long wire.
 proc feed_estimate {source x y} {
   lassign $source net value source_x source_y
   set length [expr {(abs($source_x - $x) + abs($source_y - $y)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-  return [expr {$value + $::clock_feed_delay + $::clock_wire_drive * $length + $::clock_wire_delay * $length * $length}]
+  set segments [expr {max(1, int(ceil($length / $::clock_tap_relay)))}]
+  set span [expr {$length / $segments}]
+  set wire [expr {$::clock_wire_drive * $span + $::clock_wire_delay * $span * $span}]
+  return [expr {$value + $::clock_feed_delay + ($segments - 1) * $::clock_relay_delay + $segments * $wire}]
 }
 
 # The latest source that still comes a margin ahead of the target, else the
@@ -226,12 +231,13 @@ proc pick_source {sources target x y correction} {
 }
 
 # CHAINS
-# A pin hangs on a tap of its source net, through a feed buffer and delay
-# cells beside the pin that end in a buffer, so the pin sees a sharp edge. Cell names carry the pin's
-# index, so that a chain can be found again.
-proc hang_feed {index source pin_x pin_y} {
+# A pin hangs on a tap of its source net through delay cells and then a feed
+# buffer, all beside the pin. The feed buffer drives the pin itself, because a
+# BUFx2 at an SRAM clock pin took about 85 ps at SS, a step that those pins
+# could never settle within the tolerance. Cell names carry the pin's index, so
+# that a chain can be found again.
+proc feed_buffer {index pin_x pin_y} {
   set block [ord::get_db_block]
-  lassign $source net value x y
   set feed [$block findInst clkfeed_early_$index]
   if {$feed eq "NULL"} {
     set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_feed_buffer] clkfeed_early_$index]
@@ -241,19 +247,20 @@ proc hang_feed {index source pin_x pin_y} {
   } else {
     [$feed findITerm A] disconnect
   }
-  [$feed findITerm A] connect [feed_tap $net $x $y $pin_x $pin_y]
   $feed setLocation $pin_x $pin_y
   $feed setPlacementStatus PLACED
-  return [[$feed findITerm Y] getNet]
+  return $feed
 }
 
 # Feeds share tap buffers on each tree net, so that the tree sees a single
 # extra load for every few feeds wherever it is tapped. A tap takes a feed only
 # if the feed's pin lies within clock_tap_reach um (Manhattan) of every feed
-# that it drives already, so that no tap net spans the die. A tap stands beside
-# its source; when the first feed's pin lies further than clock_tap_relay um
-# away, relay buffers of the tap's size stand on the way at most that far
-# apart, and the feeds hang on the last relay's net.
+# that it drives already, and within clock_tap_relay um of the tap or its last
+# relay, so that no tap net spans the die. The second test also keeps a tap
+# whose feeds have all moved elsewhere from taking a pin far from its relays.
+# A tap stands beside its source; when the first feed's pin lies further than
+# clock_tap_relay um away, relay buffers of the tap's size stand on the way at
+# most that far apart, and the feeds hang on the last relay's net.
 proc tap_end {tap} {
   set net [[$tap findITerm Y] getNet]
   while {1} {
@@ -299,7 +306,8 @@ proc feed_tap {net x y pin_x pin_y} {
     }
     set tap_net [tap_end $tap]
     if {[llength [$tap_net getITerms]] - 1 < $::clock_tap_fanout} {
-      set near 1
+      lassign [pin_center [[$tap_net getFirstOutput] getInst]] end_x end_y
+      set near [expr {abs($end_x - $pin_x) + abs($end_y - $pin_y) <= [ord::microns_to_dbu $::clock_tap_relay]}]
       foreach iterm [$tap_net getITerms] {
         if {[$iterm isInputSignal]} {
           lassign [pin_center [$iterm getInst]] feed_x feed_y
@@ -331,9 +339,6 @@ proc pad_cells {delay} {
     lappend cells $buffer
     set remaining [expr {$remaining - $step}]
   }
-  if {[llength $cells] > 0 && [lindex $cells end] ne $buffer} {
-    lappend cells $buffer
-  }
   return $cells
 }
 
@@ -350,8 +355,6 @@ proc chain_delay {index} {
 
 proc set_pad {index iterm delay source} {
   set block [ord::get_db_block]
-  lassign [pin_center $iterm] pin_x pin_y
-  set feed_net [hang_feed $index $source $pin_x $pin_y]
   set step 0
   while {[set cell [$block findInst clkpad_early_${index}_$step]] ne "NULL"} {
     odb::dbInst_destroy $cell
@@ -361,9 +364,10 @@ proc set_pad {index iterm delay source} {
     }
     incr step
   }
-  $iterm disconnect
-  lassign [pin_center $iterm] x y
-  set input $feed_net
+  lassign [pin_center $iterm] pin_x pin_y
+  set feed [feed_buffer $index $pin_x $pin_y]
+  lassign $source net value x y
+  set input [feed_tap $net $x $y $pin_x $pin_y]
   set step 0
   foreach master [pad_cells $delay] {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkpad_early_${index}_$step]
@@ -371,12 +375,14 @@ proc set_pad {index iterm delay source} {
     $net setSigType CLOCK
     [$cell findITerm A] connect $input
     [$cell findITerm Y] connect $net
-    $cell setLocation $x $y
+    $cell setLocation $pin_x $pin_y
     $cell setPlacementStatus PLACED
     set input $net
     incr step
   }
-  $iterm connect $input
+  [$feed findITerm A] connect $input
+  $iterm disconnect
+  $iterm connect [[$feed findITerm Y] getNet]
 }
 
 proc measure_unit_delays {} {
@@ -468,7 +474,7 @@ proc balance_early_pins {pins} {
       lassign [pin_center $iterm] x y
       set pad 0.0
       if {[$block findInst clkpad_early_${index}_0] ne "NULL"} {
-        set pad [expr {$value - [arrival clkpad_early_${index}_0/A]}]
+        set pad [expr {[arrival clkfeed_early_$index/A] - [arrival clkpad_early_${index}_0/A]}]
       }
       set wanted [expr {$pad - $error}]
 

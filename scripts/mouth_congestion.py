@@ -11,8 +11,13 @@ LAYERS = ("M2", "M3", "M4", "M5", "M6")
 
 
 def main():
+    # Before global routing, --cells reports the cells alone.
+    cells_only = "--cells" in sys.argv[1:]
+    paths = [arg for arg in sys.argv[1:] if arg != "--cells"]
+    if len(paths) != 1:
+        sys.exit("usage: mouth_congestion.py [--cells] DATABASE.odb")
     database = odb.dbDatabase.create()
-    odb.read_db(database, sys.argv[1])
+    odb.read_db(database, paths[0])
     block = database.getChip().getBlock()
     tech = database.getTech()
     dbu = block.getDbUnitsPerMicron()
@@ -23,11 +28,12 @@ def main():
     if not mouths:
         sys.exit("mouths: no channel between the SRAMs")
     grid = block.getGCellGrid()
-    if grid is None:
+    if grid is None and not cells_only:
         sys.exit("mouths: the database holds no global route")
+    layers = () if cells_only else LAYERS
 
     header = f"{'channel x (um)':>16} {'cells':>6} {'util':>6} {'pins/um2':>9}"
-    header += "".join(f" {name + ' use':>9} {name + ' full':>8}" for name in LAYERS)
+    header += "".join(f" {name + ' use':>9} {name + ' full':>8}" for name in layers)
     print(header)
     for west, east, top in mouths:
         x0, x1 = west - int(SIDE * dbu), east + int(SIDE * dbu)
@@ -45,7 +51,7 @@ def main():
                             if term.getNet() and term.getNet().getSigType() in ("SIGNAL", "CLOCK"))
         window = (x1 - x0) * (y1 - y0)
         line = f"{west / dbu:7.2f}-{east / dbu:7.2f} {cells:6d} {area / window * 100:5.1f}% {pins / window * dbu * dbu:9.2f}"
-        for name in LAYERS:
+        for name in layers:
             layer = tech.findLayer(name)
             used = capacity = full = 0
             for xi in range(grid.getXIdx(x0), grid.getXIdx(x1) + 1):

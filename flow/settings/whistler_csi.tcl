@@ -55,11 +55,12 @@ set clock_leaf_tolerance 20.0
 set clock_tap_buffer BUFx12_ASAP7_75t_SL
 set clock_tap_fanout 6
 set clock_tap_reach 60.0         ;# um, Manhattan, between the feeds of one tap
-set clock_tap_relay 80.0         ;# um, Manhattan, most wire that a tap or relay drives to its feeds
+set clock_tap_relay 120.0        ;# um, Manhattan, most wire that a tap or relay drives to its feeds
 set clock_leaf_reach 25.0        ;# um, leaf buffer to its flops' centre
 set clock_leaf_span 50.0         ;# um, half perimeter of a leaf's flops
 set clock_feed_buffer BUFx8_ASAP7_75t_SL
 set clock_feed_delay 50.0       ;# ps, tap and feed buffer, first guess
+set clock_relay_delay 30.0      ;# ps, each relay buffer, first guess
 set clock_wire_drive 0.1        ;# ps/um, feed buffer into M5
 set clock_wire_delay 0.0019     ;# ps/um2, Elmore delay of M5
 set clock_feed_margin 25.0
