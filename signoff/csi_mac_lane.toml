@@ -31,13 +31,44 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
-# The lane's own bench checks its outputs in every cycle, which the top's bench can't see while a lane idles.
+# The top's bench tests both lanes where they stand in the array.
 [[extra_bench]]
-top = "csi_mac_lane_tb"
-files = ["tb/csi_mac_lane_tb.sv"]
-plusargs = ["+test=random", "+test=dense", "+test=sparse", "+test=fullscale"]
+top = "whistler_csi_tb"
+files = [
+  "rtl/csi_sram_256x128.sv",
+  "rtl/csi_sram_256x32.sv",
+  "rtl/csi_sram_128x64.sv",
+  "rtl/csi_clock_gate.sv",
+  "rtl/csi_sync.sv",
+  "rtl/csi_reset_sync.sv",
+  "rtl/csi_mac_array.sv",
+  "rtl/csi_srs_ingest.sv",
+  "rtl/csi_chan_store.sv",
+  "rtl/csi_read_port.sv",
+  "rtl/csi_gram_tracker.sv",
+  "rtl/csi_argmax.sv",
+  "rtl/csi_rsqrt.sv",
+  "rtl/csi_selector.sv",
+  "rtl/csi_result_tx.sv",
+  "rtl/csi_scheduler.sv",
+  "rtl/csi_ring_node.sv",
+  "rtl/csi_regs.sv",
+  "rtl/whistler_csi.sv",
+  "tb/whistler_csi_tb.sv",
+]
+plusargs = [
+  "+test=workload",
+  "+test=backpressure",
+  "+test=broken",
+  "+test=readmeet",
+  "+test=ring",
+  "+test=reset",
+  "+test=select",
+  "+test=barrier",
+  "+test=spread",
+]
 
-# The bench's macros, simulated by the team's own models.
+# Macros of the top's bench, simulated by the team's own models.
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
