@@ -88,9 +88,30 @@ def nudge_pin(database, block, name, distance):
     return f"{name} moved {distance} database units east"
 
 
+# One signal net given a wire on the named layer across the first lane's outline
+def cross_lane(database, block, layer_name):
+    lanes = [inst for inst in block.getInsts() if inst.isBlock() and inst.getMaster().getName() == "csi_mac_lane"]
+    if not lanes:
+        sys.exit("layout mutate: no lane")
+    box = lanes[0].getBBox()
+    net = next((net for net in block.getNets() if not net.isSpecial() and net.getSigType() == "SIGNAL"
+                and not any(term.getInst().isBlock() for term in net.getITerms())), None)
+    if net is None:
+        sys.exit("layout mutate: no signal net away from the lanes")
+    wire = net.getWire() or odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(database.getTech().findLayer(layer_name), "ROUTED")
+    middle = (box.yMin() + box.yMax()) // 2
+    encoder.addPoint(box.xMin() - 1000, middle)
+    encoder.addPoint(box.xMax() + 1000, middle)
+    encoder.end()
+    return f"{net.getName()} wired across {lanes[0].getName()} on {layer_name}"
+
+
 def main():
     if len(sys.argv) < 4:
-        sys.exit("usage: layout_mutate.py slvt|hold|reroute LAYER|swap PIN PIN|nudge PIN DBU SOURCE.odb TARGET.odb")
+        sys.exit("usage: layout_mutate.py slvt|hold|reroute LAYER|cross LAYER|swap PIN PIN|nudge PIN DBU SOURCE.odb TARGET.odb")
     kind, arguments, source, target = sys.argv[1], sys.argv[2:-2], sys.argv[-2], sys.argv[-1]
     database = odb.dbDatabase.create()
     odb.read_db(database, source)
@@ -103,6 +124,8 @@ def main():
         message = reroute(database, block, arguments[0])
     elif kind == "swap":
         message = swap_pins(database, block, arguments[0], arguments[1])
+    elif kind == "cross":
+        message = cross_lane(database, block, arguments[0])
     elif kind == "nudge":
         message = nudge_pin(database, block, arguments[0], int(arguments[1]))
     else:

@@ -78,8 +78,11 @@ run_case lane_unrouted lane_unrouted/6_final.odb fail "signal_layers FAIL" "hold
 # TOP
 ln -s "$top/4_cts.odb" top/4_cts.odb
 run_case top_cts top/4_cts.odb fail \
-  "hold_buffer_area_pct PASS" "slvt_cells_pct PASS" "pin_faults PASS" "pin_order_changes PASS" "signal_layers FAIL" \
-  "supply_top_layers PASS"
+  "hold_buffer_area_pct PASS" "slvt_cells_pct PASS" "pin_faults PASS" "pin_order_changes PASS" "lane_crossings PASS" \
+  "signal_layers FAIL" "supply_top_layers PASS"
+
+mutate cross M4 "$top/4_cts.odb" top/cross.odb
+run_case top_cross top/cross.odb fail "lane_crossings FAIL" "pin_order_changes PASS"
 
 mutate swap "srs_data[4]" "srs_data[6]" "$top/4_cts.odb" top/swap.odb
 run_case top_swap top/swap.odb fail "pin_order_changes FAIL" "pin_faults FAIL"
