@@ -56,3 +56,19 @@ left every register behind a gate untimed, and found no timed path out of either
 try of the option ignored a port that the design lacks, which the new self-test case caught: the flat timing
 passed with ``--free shift=no_such_port`` on the lane. The session now stops on such a port, and the case fails
 as it must. The flat timing self-test, run alone, then passed all 10 cases; the other self-tests were not run again.
+
+Top wires inside a lane
+-----------------------
+
+``scripts/check_layout.py`` counts, on the top, every signal or clock wire and via on M1 to M6 inside a lane's
+outline, leaving out a net's own wire onto a lane pin (``lane_crossings``, limit 0). On the final layout of commit
+7e295ae it failed with 48, all in the 0.54 um strip at each lane's east edge that the lane's abstract left
+unobstructed, among them the clock net that shorted a lane VSS strap::
+
+   layout: lane_crossings                         48              0  FAIL
+   top nets inside a lane's outline on M1 to M6: 48
+     clknet_3_5_0_u_regs.config_copy_clk on routing layer 6 inside u_mac_array.u_lane\[0\] at (103.120, 162.448)
+
+The layout self-test gained a case (commit 9f4fcac): one signal net of the top's clock-tree database wired on M4
+across ``u_lane[0]``, which fails ``lane_crossings`` with 1, while the unchanged database passes it. All 12 cases of
+``tests/checks/layout_test.sh`` behaved; the other self-tests were not run again for this change.
