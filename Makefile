@@ -299,11 +299,13 @@ power-sources: $(TOP_DIR)/5_2_grid.odb
 # SIGNOFF
 # Every level is rebuilt from its sources, the lane first, since the top
 # reads its views. The project's own checks run even when a sign-off run
-# fails, and make fails if any of them did.
+# fails, and make fails if any of them did. After a change that moves the
+# recorded figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: views-lane final-top
 	status=0; \
-	signoff run signoff/$(LANE).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(LANE).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
