@@ -163,6 +163,16 @@ typical-only views, so top-level figures are estimates.
      -
      - 6 (not written to the GDS)
      - 61,313 (12,086)
+   * - top, lanes 14 um higher, density ceiling over the channel mouths, lane abstract closed, tree relays
+       costed, ECO stage feeding the GDS, flow of ``df375f7``
+     - ``top_routing.rst`` (eleventh run), ``top_clock_tree.rst`` (third change), ``top_signoff.rst`` (fifth run)
+     - GDS; whole sign-off run: SIGNOFF PASS
+     - +26.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 61,313 (12,055)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
@@ -212,3 +222,54 @@ from the wall time of a make run that held the stage, before the flow kept per-s
    * - extraction, netlist, GDS and three Liberty views
      - 54
      - 171 on 12 threads (extraction, netlist and GDS)
+
+Stage times and peak memory of the eleventh routing run
+-------------------------------------------------------
+
+The build of the eleventh routing run, from a clean clone with ``make views-lane final-top`` (flow of commits
+db5cbf4 to df375f7, each stage on the thread count of its settings, 8 throughout), from ``logs/times.txt``: wall
+seconds and the peak resident memory of the stage's tool. The floorplan and global placement were run twice and the
+tree twice, after a stop in legalization and the tree change; the figures are those of the last run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane (s, GB)
+     - top (s, GB)
+   * - synthesis
+     - 11, 0.2
+     - 60, 0.9
+   * - floorplan (scan swap, core, macros, pins, grid)
+     - 24, 0.7
+     - 103, 2.0
+   * - global placement and chain stitch
+     - 50, 0.9
+     - 511, 1.9
+   * - repair and detailed placement
+     - 17, 0.7
+     - 64, 1.5
+   * - clock tree (tree, then repair)
+     - 24, 0.8
+     - 190 and 372, 2.2
+   * - global route and repair
+     - within routing
+     - 2,071, 3.1
+   * - detailed routing
+     - 234, 5.5
+     - 3,014, 39.1
+   * - ECO (extraction, then repair and routing)
+     - none
+     - 71 and 1,877, 41.0
+   * - grid stage (M8 and M9)
+     - none
+     - 144, 3.2
+   * - final stage and GDS (lane: and three Liberty views)
+     - 37, 0.8
+     - 152, 3.0
+
+Detailed routing on 8 threads peaked at 39.1 GB, against 41.8 GB on 12 threads on the tenth run, and the ECO's
+incremental route at 41.0 GB, against 46.8 GB on 12 threads. Most of that memory is taken in the first pass
+(about 36 GB within its first 15 minutes at either thread count), so the thread count is not its main cause; the
+cause is not traced, and both stages stay close to this machine's 47 GB. A sign-off or CI run beside them swapped
+on the tenth run; here a CI run beside detailed routing did not.

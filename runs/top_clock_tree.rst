@@ -133,3 +133,99 @@ The SRAM clock pins keep a slew near 79 ps in this estimate where a delay chain 
 (``BUFx2``) at the pin; the routed layout's figure is the sign-off's. The free flops of ``core_clk`` at SS after
 timing repair span 333.2 to 361.0 ps (325.9 to 352.4 before), and all flops reach up to 382.8 ps, so insertion at
 SS stays over 350 ps before routing.
+
+Third change: the core clock's latest sinks
+-------------------------------------------
+
+On the layout of 7e295ae the own flat-timing check read core clock insertion at SS as 347.6 ps against 350 and skew
+as 68.6 ps. OpenSTA on that layout (final netlist and SPEF at SS, the lane's Liberty) gives the same figure for
+``u_selector.g_candidate[25].metric_q[11]/CLK`` (early 323.0 ps, late 372.3 ps). Of the 260 sinks over 340 ps, 257
+hang under clock gates (59 under ``g_candidate[25]``, 59 under ``g_candidate[24]``, 53 under the ingest's beat gate,
+32 under ``g_candidate[22]``), and the free flops span 304 to 339 ps. The path to the latest flop has 11 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - arrival at its end (ps, SS, late)
+     - wire
+   * - port to root
+     - port buffer BUFx16f, repair buffer BUFx12f
+     - 90.6
+     - 94 and 90 um
+   * - root
+     - BUFx12, 16 loads
+     - 134.7
+     - 75 um
+   * - tap and two relays
+     - three BUFx12, 26 to 31 ps each
+     - 238.0
+     - 54, 54 and 64 um
+   * - feed and gate
+     - BUFx8 feed, ICGx4
+     - 283.6
+     - 1 um
+   * - gated subtree
+     - three BUFx12 levels
+     - 372.3
+     - 50, 22 and 63 um
+
+About 100 ps go on the tap and its relays to the far north-east gates. The tree stage estimated a distant feed as one
+unbuffered wire, so it misjudged every feed behind relays and left those gates on late sources, and relays every 80 um
+cost more per micron than fewer, longer spans. The SRAM clock pins behind a delay chain were driven by the chain's
+last ``BUFx2``, which takes about 85 ps at SS at an SRAM clock pin against the 18 ps in the delay table, so the
+correction loop swung those pins between too early and 40 ps late; this is why the SRAMs arrived 12 to 17 ps after
+their launching flops.
+
+Change (``flow/clock_procs.tcl``, settings of commit df375f7):
+
+- The delay cells stand ahead of the feed buffer, which now drives the pin itself, so every early pin sees a BUFx8.
+- A far feed is estimated as spans of at most ``clock_tap_relay`` um with a relay of ``clock_relay_delay`` (30 ps)
+  between them, and a tap takes a feed only if the pin lies within ``clock_tap_relay`` um of the tap or its last
+  relay.
+- ``clock_tap_relay`` 80 to 120 um.
+
+Tree and clock-tree stages run again from the placement of 7e295ae with 4 threads (figures of the clock-tree stage,
+wires estimated on M5; insertion and skew over flops, SRAM pins and the lanes, at the midpoint of early and late as
+the flat check takes them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - insertion at SS (late)
+     - 357.2 ps (382.8)
+     - 341.3 ps (366.7)
+   * - skew at SS
+     - 70.7 ps
+     - 53.1 ps
+   * - insertion and skew at FF
+     - 244.0 and 51.5 ps
+     - 234.3 and 41.9 ps
+   * - SRAM lead on their flops' mean at SS
+     - -19 to +33 ps
+     - +14 to +31 ps
+   * - core-domain pins more than 30 ps late
+     - 17
+     - 0
+   * - hold and setup at the stage
+     - +14.7 and +1.9 ps
+     - +14.1 and +1.4 ps
+   * - hold buffers
+     - 7,643, 6.60% of the cell area
+     - 7,660, 6.61%
+   * - SLVT share of cells
+     - 2.76%
+     - 2.75%
+   * - worst SRAM or lane clock-pin slew at TT
+     - 78.8 ps, 12 pins over 60
+     - 23.8 ps, none over 60
+   * - worst other clock-input slew at TT
+     - 175.8 ps (a feed input)
+     - 126.0 ps (a builder buffer)
+
+The two gates of the ring domain stay 48 and 58 ps late, as before. The routed figures of this tree are those of the
+eleventh routing run (``top_routing.rst``) and its sign-off.

@@ -562,3 +562,130 @@ clock leaf net ``clkbuf_mend_79897_1_net`` crosses lane ``u_lane[1]`` and meets 
 which neither route mended. The stage's own figures after it: setup +23.3 ps, hold +8.4 ps. The grid and final
 stages still read ``5_route.odb``, so this database is not in the GDS that sign-off read; making the ECO's output the
 grid stage's input is a flow change not yet made.
+
+Eleventh run: the lanes raised, a density ceiling over each channel mouth, the lane's margin closed
+------------------------------------------------------------------------------------------------
+
+Cause. The global route of the tenth run (``scripts/mouth_congestion.py`` and a profile of the database's gcell
+usage) showed that the two mouths with violations do not stand alone: M4 and M6 were 90 to 99% full over the whole
+band between the SRAM row's top and the lanes (x 50 to 160 um, y 86 to 122 um), where the ingest's write data and
+the channel SRAMs' read data cross to the tracker and the lanes, against 55 to 78% over the other mouths. Above the
+lanes the same layers were only 22 to 66% full. The two mouths under the band also held the most pins (12 to 13 a
+square micron against 9 to 10 at the clean mouths), although their cells filled only 47% of the area. The short
+over ``u_lane[1]`` had a cause of its own: the lane's abstract obstructed M1 to M6 only up to the core's east edge
+(x 46.548 of 47.088 um), so top nets were routed in the 0.54 um margin, 48 of them (the layout check's new
+``lane_crossings`` figure on the tenth run's layout), and one via there met the end of a lane VSS strap.
+
+Changes (commits db5cbf4 to df375f7):
+
+- ``lane_row_gap`` 36 to 50 um, so the band under the lanes is 14 um taller.
+- A soft blockage with a 50% density ceiling over each channel mouth, from 6 um beyond both channel edges up to 13
+  um above the row, set at the floorplan; the global-route stage no longer pads cells. A hard partial blockage was
+  tried first: the legalizer took it as closed and stopped with 282 tap and end cells outside the rows (DPL-0033).
+- The lane's abstract obstructs its whole outline on every layer (``flow/views.tcl``).
+- The clock tree change of ``top_clock_tree.rst`` (third change).
+- Detailed routing runs until no violation is left, bounded at 30 passes, and each stage's thread count is set in
+  the settings (8 for every stage).
+
+Mouths at global route (``scripts/mouth_congestion.py``; use is the share of the gcells' capacity taken, full the
+gcells at or over capacity, in the window from 6 um beyond both channel edges to 14 um above the row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel (x, um)
+     - run
+     - cell area
+     - pins/um2
+     - M4 use, full
+     - M6 use, full
+   * - 74.72 to 88.72
+     - tenth
+     - 48.7%
+     - 12.81
+     - 95.9%, 780
+     - 98.9%, 1,061
+   * - 74.72 to 88.72
+     - eleventh
+     - 25.7%
+     - 7.11
+     - 82.4%, 162
+     - 88.4%, 480
+   * - 122.18 to 136.19
+     - tenth
+     - 49.5%
+     - 12.25
+     - 96.2%, 799
+     - 98.3%, 1,020
+   * - 122.18 to 136.19
+     - eleventh
+     - 30.2%
+     - 7.71
+     - 84.8%, 235
+     - 89.1%, 428
+   * - 27.25 to 41.26 (clean before)
+     - tenth
+     - 40.3%
+     - 10.44
+     - 59.7%, 59
+     - 78.2%, 388
+   * - 27.25 to 41.26
+     - eleventh
+     - 20.2%
+     - 4.95
+     - 50.0%, 6
+     - 51.9%, 61
+
+Over the band under the lanes (x 68 to 142 um), M4 fell from 85-99% to 74-87% and M6 from 88-99% to 69-95%. M6 is
+still fullest over the channel between ``u_chan[4]`` and ``u_chan[5]`` (88 to 95% from y 90 to 110 um). The global
+route had no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - cells
+   * - placement
+     - +24.2
+     - -4.7
+     - 75,082
+   * - clock tree, after repair
+     - +2.7
+     - +12.9
+     - 85,118
+   * - global route, after repair (estimate)
+     - +22.5
+     - +9.8
+     - 88,686
+   * - extracted route, before the ECO's repair (stage's own report)
+     - +27.5
+     - -0.6
+     - 88,686
+   * - after the ECO stage
+     - +27.7
+     - +8.3
+     - 88,729
+   * - final, extracted
+     - +20.6
+     - +7.7
+     - 88,729
+
+Detailed routing (8 threads, 3,014 s, peak 39.1 GB) ended by itself after seven passes with no violation::
+
+   pass   violations   (tenth run)
+   0      27,408       29,638
+   1       5,104        7,411
+   2       3,627        6,235
+   3         257          892
+   4          32          435
+   5           1          155
+   6           0           89
+
+The ECO stage (``make eco-top``, now part of ``make signoff``; 8 threads, 1,877 s, peak 41.0 GB) repaired the
+extracted layout with 40 hold buffers (39 endpoints under 8 ps at FF) and 3 slew buffers, took up the wires of those
+43 nets and routed them again: 215, 12, 11, 6 and 0 violations in five passes. The grid and final stages now read
+its database, so the GDS that sign-off reads holds every repair. The layout check's ``lane_crossings`` figure is
+in ``top_signoff.rst`` with the own checks of this layout. The whole build, from a clean checkout with
+``make views-lane final-top``, is in the run table's stage-time table.

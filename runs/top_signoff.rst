@@ -419,3 +419,88 @@ Own checks on the same layout (``make -k checks``, all passed):
   61,313 um2 core), pin faults, the pin order (no pin changed against the record) and layers.
 - Scan shift passes through all 16 chains (12,036 flops; 330 in the ring domain's chain, 610 to 795 in the
   others), and the four-state simulation passes.
+
+Fifth whole run: SIGNOFF PASS
+-----------------------------
+
+The layout of the eleventh routing run (``top_routing.rst``; flow of commits db5cbf4 to df375f7) was built from a
+clean clone with an empty ``build/`` by ``make views-lane final-top``, and ``make signoff SIGNOFF_ARGS=--record``
+then ran on it (commit 8a185bb; no stage was built again). The lane's whole run gave ``SIGNOFF PASS csi_mac_lane:
+26 passed`` on the same lane GDS as before (its DEF and netlist equal the earlier build's byte for byte). The top's
+run passed every check but two, which failed only because their pending rows now had nothing under them::
+
+   FAIL  lvs          7 of 8 items passed, 430 s
+           fail pending/shorts: nothing fails under the pending row whistler_csi:lvs:shorts: remove the row
+   FAIL  routing      5 of 6 items passed, 842 s
+           fail pending/*: nothing fails under the pending row whistler_csi:routing:*: remove the row
+   SIGNOFF FAIL whistler_csi (not signed off): 27 passed; failed: routing, lvs; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+The run wrote its figures to ``runs/signoff.csv``. Both rows were removed (commit 6a54d3a), and the top's run,
+repeated on the same layout without ``--record`` (about 17 minutes beside the own checks and the hand-off target),
+ended (excerpt)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          8 of 8 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS whistler_csi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth run (layout of 7e295ae)
+     - fifth run (layout of df375f7)
+   * - setup at SS
+     - +22.7 ps
+     - +26.0 ps
+   * - hold, worst corner
+     - +8.9 ps (FF)
+     - +5.9 ps (SS; +7.7 at FF, +10.0 at TT)
+   * - router violations, LVS shorts
+     - 25, 3
+     - 0, 0
+   * - clock slew at TT
+     - 32.5 ps
+     - 28.3 ps
+   * - clock skew (sign-off's, own registers)
+     - 57.5 ps
+     - 62.2 ps
+   * - IR drop
+     - 2.21%
+     - 2.11% (13.3 mV)
+   * - power on the workload
+     - 106.6 mW
+     - 108.2 mW (each lane 3.23 mW from its own bench)
+   * - placed cells, cell area
+     - 88,986, 12,085 um2
+     - 88,729, 12,055 um2
+   * - wire length
+     - 924,617 um
+     - 941,956 um
+   * - verdict
+     - SIGNOFF OPEN (routing, LVS, goals pending)
+     - SIGNOFF PASS
+
+Own checks on the same layout (``make -k checks`` within ``make signoff``, all passed):
+
+- Flat timing passes setup (+25.9 ps at SS), hold (+4.1 ps at FF and +5.6 ps at SS in func, +4.1 ps in shift) and
+  every lane crossing in both modes. Core clock insertion is 349.6 ps at SS (277.3 at TT, 238.8 at FF) against 350,
+  with 0.4 ps to spare, at ``u_selector.m1_high_q[25]``; skew is 60.9 ps at SS (52.2 at TT, 52.8 at FF) against 80.
+  Of the 166 sinks over 340 ps at SS, most are registers of the selector (``g_sum``, ``m1_high_q``, ``root_y``,
+  ``n1_num_q``) and the read port's data (``u_chan_store.rp_data``); the tree change's estimate of about 332 ps did
+  not hold on this floorplan, and the cause is not traced yet.
+- The layout check passes hold-buffer area (8.31%), SLVT share (2.74%), starting utilization (53.0%), pin faults,
+  the pin order (no pin changed), layers, and ``lane_crossings`` (0).
+- Scan shift passes through all 16 chains (12,036 flops), and the four-state simulation passes.
+
+Because the first top run failed on the stale rows, ``make signoff`` itself ended with an error. It was run once
+more on the same build, with nothing left pending; that run and the top's release run are recorded below when they
+have ended.
