@@ -7,9 +7,12 @@ per carrier. Every copy is the same layout, and the copies share nothing but wha
 notes give what the SoC must provide around a copy and what the hand-off views contain. Port behaviour is given in
 the interface specification, and the design itself in the specification.
 
-The layout is not signed off. Its latest whole sign-off run ends SIGNOFF OPEN on routing and LVS (see Open items).
-Figures below come from the layout of the fourth whole sign-off run of the top (flow of commit 7e295ae, recorded in
-``runs/top_signoff.rst``) unless another run is named.
+Figures below come from the layout of the eleventh routing run of the top (flow of commit df375f7, recorded in
+``runs/top_routing.rst``), read from the fifth whole sign-off run of the top and from ``make handoff`` on that
+layout, unless another run is named. Both levels' whole sign-off runs end SIGNOFF PASS on it, and the project's own
+checks (``make checks``) pass. Detailed routing ended with no violation after the lanes were moved 14 um further north
+(50 um above the SRAM row), each channel mouth was given a placement density ceiling of 50%, and the lane's abstract
+was made to obstruct its whole outline.
 
 Instantiation
 -------------
@@ -77,21 +80,21 @@ wrote from it.
      - TT
      - FF
    * - ``core_clk``, latest flop or SRAM clock pin from the port
-     - 347.6 ps
-     - 273.9 ps
-     - 234.0 ps
+     - 349.6 ps
+     - 277.3 ps
+     - 238.8 ps
    * - ``core_clk``, skew over the flops and SRAM clock pins
-     - 68.6 ps
-     - 52.7 ps
-     - 45.8 ps
+     - 60.9 ps
+     - 52.2 ps
+     - 52.8 ps
    * - ``core_clk``, clock-tree path in the Liberty view, early and late
-     - 262.1, 340.2 ps
-     - 209.5, 269.4 ps
-     - 122.5, 231.0 ps
+     - 270.2, 343.2 ps
+     - 212.5, 273.4 ps
+     - 178.1, 236.3 ps
    * - ``ring_clk``, clock-tree path in the Liberty view, early and late
-     - 73.7, 136.1 ps
-     - 57.4, 106.2 ps
-     - 48.7, 90.0 ps
+     - 76.0, 143.3 ps
+     - 59.7, 111.7 ps
+     - 51.0, 94.6 ps
 
 The port budgets below are measured from the clock edge as it reaches the register nearest the mean clock arrival of
 the block's registers. The SoC's flops on the other side of an interface must therefore be clocked as late as the
@@ -270,7 +273,7 @@ these places for the figure to hold.
      - 28.08, 127.08, 229.08 um
 
 The specification allows 3% of static drop on each rail and shares it out as 2.5% for the top and 0.5% inside each
-lane, since the two drops add. Sign-off measured 2.21% (13.9 mV at 0.63 V) at the top and 0.23% in the lane
+lane, since the two drops add. Sign-off measured 2.11% (13.3 mV at 0.63 V, on VSS) at the top and 0.23% in the lane
 (``runs/lane_signoff.rst``). The top's figure takes the bump points as ideal sources, so the drop in the bumps, the
 package and the SoC's own distribution is not in it and needs a budget of its own.
 
@@ -289,13 +292,13 @@ The power figures that sign-off used are:
      - 1.5 mW
      - the specification's figure, not a model
    * - each lane
-     - 2.54 mW
-     - the lane's own sign-off run, on the top's workload
+     - 3.23 mW
+     - the lane's own sign-off run, on the workload of the lane's own testbench
    * - whole block
-     - 106.6 mW
+     - 108.2 mW
      - sign-off's power check on the bench's workload at SS
 
-Four copies at that figure draw about 426 mW.
+Four copies at that figure draw about 433 mW.
 
 Scan
 ----
@@ -320,22 +323,18 @@ scan shift simulation of the final netlist shifted through every chain at these 
      - ``core_clk``
      - 780 each
      - no
-   * - 3
-     - ``core_clk``
-     - 610
-     - no
-   * - 4, 6
+   * - 3, 6
      - ``core_clk``, with one lane each
-     - 795 each
-     - yes
-   * - 5, 7, 8, 10, 12, 14
-     - ``core_clk``
-     - 795 each
-     - yes
-   * - 9, 11, 13, 15
-     - ``core_clk``
-     - 794 each
+     - 830 and 776
      - no
+   * - 4, 5, 7, 9, 11, 13, 15
+     - ``core_clk``
+     - 776 each
+     - no
+   * - 8, 10, 12, 14
+     - ``core_clk``
+     - 777 each
+     - yes
 
 The scan flops (``SDFHx*``) have an inverted output only, so a chain inverts once for every flop, and a chain of odd
 length delivers its input inverted. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` ends it.
@@ -348,10 +347,10 @@ Delivered views
 ---------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final databases of both levels, as they stand, and
-checks each as it is written. It never runs the flow. On the recorded layout it took 13 minutes on 4 threads, half
-of it in the sessions that write and read back the constraints. ``build/handoff/manifest.txt`` lists every file with
-its size and SHA-256, the final databases it was written from, and the commit, marked when the work tree had
-changes.
+checks each as it is written. It never runs the flow. On the recorded layout it took 15 minutes on 4 threads beside a
+sign-off run, 9 of them in the sessions that write and read back the constraints. ``build/handoff/manifest.txt``
+lists every file with its size and SHA-256, the final databases it was written from, and the commit, marked when the
+work tree had changes.
 
 .. list-table::
    :header-rows: 1
@@ -402,11 +401,11 @@ changes.
        insertion and skew are within 350 and 80 ps.
 
 The constraints are in ps and fF, the units of the kit's views, and name the port budgets' reference registers
-(``u_selector.g_sum[1].entry[6]`` for ``core_clk`` and ``u_regs.sinr_threshold[20]`` for ``ring_clk`` on the
-recorded layout). They were written with the three corners loaded together, so their reference registers can
+(``u_result_tx.g_record[26].record_q[32]`` for ``core_clk`` and ``u_ring_node.buffer[20]`` for ``ring_clk`` on
+the recorded layout). They were written with the three corners loaded together, so their reference registers can
 differ from those that sign-off's own sessions choose, and port slacks by a few ps. On the recorded layout they give
-+22.7 ps of setup and +9.2 ps of hold in functional mode in ``make handoff``'s endpoint report, where sign-off gives
-+22.7 and +8.9 ps. In OpenSTA the shift constraints leave every register behind a clock gate untimed, because a gate
++27.3 ps of setup and +6.1 ps of hold in functional mode in ``make handoff``'s endpoint report, where sign-off gives
++26.0 and +5.9 ps. In OpenSTA the shift constraints leave every register behind a clock gate untimed, because a gate
 whose test enable is held at 1 passes no clock edge there. The project's flat timing frees ``test_mode`` in shift
 mode for that reason, and sign-off times those registers.
 
@@ -431,18 +430,11 @@ therefore not seen the memories, and the real macros must be merged before the l
 Open items
 ----------
 
-* Routing: detailed routing left 25 violations. 23 of them are end-of-line, spacing, cut-spacing and short misses on
-  M2 to M4 and V3 at the north mouths of the channels between ``u_chan[2]`` and ``u_chan[3]`` (x = 88.0 um) and
-  between ``u_chan[4]`` and ``u_chan[5]`` (x = 124.0 to 136.8 um), at y = 89.6 to 95.0 um. The other 2 are one short
-  on M6 at (153.67, 156.56) um, where a clock leaf net crosses ``u_lane[1]`` and meets its VSS strap.
-* LVS: those violations give 3 shorts, ``net8844`` to ``u_chan_store.u_chan[4].rdata[47]`` and ``ing_wdata[898]`` to
-  ``u_chan_store.u_chan[6].rdata[42]`` on M2, and ``VSS`` to the clock net ``clkbuf_mend_79897_1_net`` on V6 over
-  ``u_lane[1]``. The delivered GDS contains them, so it is not fit for tape-out as it is.
-* Margins: setup +22.7 ps at SS and hold +8.9 ps at FF in sign-off, and the core clock's latest sink 2.4 ps inside
-  the 350 ps limit.
+* Margins: setup +26.0 ps at SS and hold +5.9 ps at SS (+7.7 ps at FF) in sign-off, hold +4.1 ps at FF in the flat
+  timing on a path out of ``u_lane[1]``, and the core clock's latest sink 0.4 ps inside the 350 ps limit.
 * Capture: only functional use and scan shift are constrained. Capture with ``test_mode`` high and ``scan_en`` low is
   neither constrained nor timed, so the clock rate at which it works is not known.
 * Clock slew: the constraints set no transition limit on clock paths, so the flow does not repair clock slew.
-  Sign-off's clock slew check passes (32.5 ps against 60 ps at TT).
+  Sign-off's clock slew check passes (28.3 ps against 60 ps at TT).
 * The views come from the recorded layout. A new layout needs ``make views-lane final-top`` and then
   ``make handoff``, and the figures in these notes must be read again from its runs.
