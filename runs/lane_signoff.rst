@@ -107,3 +107,12 @@ run on it.
 These runs were written to a build folder of their own, not to ``build/signoff/csi_mac_lane``. The top's levels
 check reads the lane's run there, so it needs the lane's whole run repeated into that folder on this change.
 
+
+Runs on the top's signed-off layout
+-----------------------------------
+
+In the clean clone that built the top's layout of df375f7 (``top_signoff.rst``, fifth run), the lane was built again
+from its RTL with 8 threads; its DEF and netlist equal the earlier build's byte for byte, and its GDS differs only in
+the timestamps that the GDS writer puts in. ``make signoff`` there gave ``SIGNOFF PASS csi_mac_lane: 26 passed``
+with ``--record`` and then ``27 passed`` with the record compared (commit 6a54d3a), and the release run on the same
+commit gave ``SIGNOFF PASS csi_mac_lane: 27 passed``.

@@ -502,5 +502,30 @@ Own checks on the same layout (``make -k checks`` within ``make signoff``, all p
 - Scan shift passes through all 16 chains (12,036 flops), and the four-state simulation passes.
 
 Because the first top run failed on the stale rows, ``make signoff`` itself ended with an error. It was run once
-more on the same build, with nothing left pending; that run and the top's release run are recorded below when they
-have ended.
+more in the same clone at commit 6a54d3a, with nothing pending and nothing to build again (every stage's inputs
+were unchanged, so make rebuilt no stage), beside a release run of the top and a CI run (load about 22 on 15
+cores). It ended with exit status 0::
+
+   SIGNOFF PASS csi_mac_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS whistler_csi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: PASS, 0 failures, reports in build/checks/timing
+   layout: csi_mac_lane: all passed, report in build/checks/layout_csi_mac_lane
+   layout: whistler_csi: all passed, report in build/checks/layout_whistler_csi
+   scan_shift: PASS 16 chains, 12036 flops, verilator and icarus
+   xprop_sim: PASS no control output unknown after reset
+
+The lane's run now compared its record (27 passed, against 26 with ``--record``). The own checks' figures equal
+those above.
+
+Release runs
+------------
+
+``signoff run signoff/whistler_csi.toml --release`` (own ``--out``, 6 jobs), on the same layout and commit, beside
+the ``make signoff`` above, ended::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS whistler_csi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's release run on the same commit (own ``--out``, 8 jobs) ended ``SIGNOFF PASS csi_mac_lane: 27 passed``
+(setup +181.6 ps, hold +7.8 ps, power 3.23 mW). Not run yet: ``make signoff`` and ``make handoff`` from
+a clean checkout of the commit that names release 1.0, and the comparison of their figures with the README's table.

@@ -9,12 +9,13 @@ as one hard block, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane
 
 ![Units of the top level: SRAM row, channels, lanes and the units around them](runs/whistler_csi_units.png)
 
-The design is **signed off** on the layout of commit df375f7 (the eleventh routing run): `make signoff` on a
-clean clone gave SIGNOFF PASS at both levels, `csi_mac_lane` (26 passed) and `whistler_csi` (30 passed, after the
-two pending rows that no longer had anything under them were removed), and the project's own checks all pass on that
-layout (`runs/top_signoff.rst`, fifth run). Timing at the top rests on the SRAMs' typical-only views, so its slack,
-power and IR-drop figures are estimates. Release 1.0 is not yet cut: the release run from a clean checkout of the
-release commit, with the hand-off target, is still to be made (see Open).
+The design is **signed off** on the layout of the flow of commit df375f7 (the eleventh routing run). That layout was
+built in a clean clone with an empty `build/`, and `make signoff` there, at commit 6a54d3a with nothing pending and
+no stage to build again, gave SIGNOFF PASS at both levels, `csi_mac_lane` (27 passed) and `whistler_csi` (30
+passed), and every one of the project's own checks passed (`runs/top_signoff.rst`, fifth run). The top's release run
+(`signoff run --release`) also gave SIGNOFF PASS. Timing at the top rests on the SRAMs' typical-only views, so its
+slack, power and IR-drop figures are estimates. Release 1.0 is not yet named: the rebuild from a clean checkout of
+the release commit, with the hand-off target and the comparison with this table, is still to be run (see Open).
 
 ## Targets and results
 
@@ -24,8 +25,8 @@ own checks on the layout of the flow of commit df375f7 (8 threads, built from a 
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| top, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed | `signoff`, layout of df375f7 (`runs/top_signoff.rst`) |
-| lane, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 passed; release run SIGNOFF PASS, 27 passed, on the same GDS | `signoff`, configuration of 048073d (`runs/lane_signoff.rst`) |
+| top, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | `make signoff` at 6a54d3a, layout of df375f7 (`runs/top_signoff.rst`) |
+| lane, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 27 passed | `make signoff` at 6a54d3a (`runs/lane_signoff.rst`, `runs/top_signoff.rst`) |
 | core clock, setup at SS | 1.25 ns | top +26.0 ps; lane +181.6 ps | `signoff`, layout of df375f7 |
 | hold, every corner | 0 | top +5.9 ps (SS), +7.7 ps (FF), +10.0 ps (TT) | `signoff`, layout of df375f7 |
 | clock insertion, core domain | 350 ps | 349.6 ps at SS, 277.3 ps at TT, 238.8 ps at FF, over 11,706 flops and 21 SRAM clock pins, lanes included | `make checks`, layout of df375f7 |
@@ -40,7 +41,7 @@ own checks on the layout of the flow of commit df375f7 (8 threads, built from a 
 | selection, worst subband | 4,000 cycles (2 lanes) | 2,673 cycles | `signoff` bench, layout of df375f7 |
 | read latency | 4 cycles | 3 cycles | `signoff` bench, layout of df375f7 |
 | selector step loop | 14 cycles | 4 cycles (assertion in the RTL) | bench |
-| cells | 150,000 top, 20,000 lane | 74,793 top without lanes at synthesis, 9,775 a lane; 88,729 top cells in the final layout | `signoff` size, layout of df375f7 |
+| cells | 150,000 top, 20,000 lane | 74,793 top without lanes and 10,193 a lane at synthesis; 88,729 top cells in the final layout | `signoff` size, layout of df375f7 |
 | die area | 62,400 to 62,410 um2 | 62,409 um2 (305.748 x 204.120 um), core 303.588 x 201.960 um | `signoff` goals, layout of df375f7 |
 | starting utilization | 53% | 53.0% of a 61,313 um2 core | `make checks`, layout of df375f7 |
 | pin order | the pin-order record | no pin changed | `make checks`, layout of df375f7 |
@@ -51,7 +52,7 @@ own checks on the layout of the flow of commit df375f7 (8 threads, built from a 
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) by its own bench, now its design bench | `signoff --release`, configuration of 048073d (`runs/lane_mutants.rst`) |
 | coverage | 90% lines and branches | 99.71% lines, 99.30% branches | `signoff`, layout of df375f7 |
 | four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, layout of df375f7; CI |
-| CI time | 20 minutes | 26 minutes (10 steps) beside a detailed route on 70d62f2; about 23 minutes alone on 8071f07 | `.ci/run` |
+| CI time | 20 minutes | 26 minutes (10 steps) beside a detailed route on 70d62f2, 38 minutes beside two sign-off runs on 7cfd138; about 23 minutes on 8071f07 | `.ci/run` |
 
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
 
@@ -77,19 +78,22 @@ Done:
   views (one corner a session, no driving cell on the clocks), SPEF, SDC by mode, the pin-order record compared
   with `doc/pin_order.csv`, the per-macro clock table and a manifest, each view checked by a script that has
   refused broken copies.
-- Whole sign-off runs of both levels at SIGNOFF PASS on the layout of df375f7 (`runs/top_signoff.rst`, fifth
-  run; `runs/lane_signoff.rst`), and the lane's release run at SIGNOFF PASS.
+- Whole sign-off runs of both levels at SIGNOFF PASS on the layout of df375f7 within one `make signoff`, with the
+  own checks passing, and release runs of both levels at SIGNOFF PASS (`runs/top_signoff.rst`, fifth run;
+  `runs/lane_signoff.rst`).
 - The project's own checks, which `make signoff` runs after the sign-off command and each of which has refused
   broken inputs (`make selftest`, `runs/own_checks.rst`): flat timing across both levels with insertion, skew and
   the per-macro clock table (`scripts/flat_timing.py`), hold-buffer area, SLVT share, utilization, pin order,
   layers and top wires inside a lane (`scripts/check_layout.py`), scan shift through every chain
   (`scripts/scan_shift.py`) and the four-state simulation (`scripts/xprop_sim.py`, also in CI).
 - CI (`.ci/run`, which runs `make ci`) counts the steps that it ran and passed; it passed on a clean clone with an
-  empty HOME on commit 70d62f2 (`ci: 10 passed, 0 failed, 1581 s`, beside a detailed route).
+  empty HOME on commit 70d62f2 (`ci: 10 passed, 0 failed, 1581 s`, beside a detailed route) and on 7cfd138
+  (`ci: 10 passed, 0 failed, 2279 s`, beside two sign-off runs). The later commits change only records and this
+  README.
 
 Open:
-- Release 1.0: `signoff run --release` of the top and a clean rebuild at the release commit with `make signoff`
-  and `make handoff`, compared with this table, are still to be run and recorded.
+- Release 1.0: a clean rebuild at the release commit with `make signoff` and `make handoff`, compared with this
+  table, is still to be run and recorded, and the release is then named here.
 - Clock insertion: 349.6 ps at SS against 350 ps, with 0.4 ps to spare. The tree change of df375f7 shortened the
   relayed feeds and ended the SRAM pins' weak last buffer, but on this floorplan the latest sinks are now selector
   and read-port registers near the lanes, and the cause is not traced (`runs/top_signoff.rst`, fifth run).
