@@ -496,7 +496,11 @@ Own checks on the same layout (``make -k checks`` within ``make signoff``, all p
   with 0.4 ps to spare, at ``u_selector.m1_high_q[25]``; skew is 60.9 ps at SS (52.2 at TT, 52.8 at FF) against 80.
   Of the 166 sinks over 340 ps at SS, most are registers of the selector (``g_sum``, ``m1_high_q``, ``root_y``,
   ``n1_num_q``) and the read port's data (``u_chan_store.rp_data``); the tree change's estimate of about 332 ps did
-  not hold on this floorplan, and the cause is not traced yet.
+  not hold on this floorplan. The latest sink is a free flop at (48, 190) um. Its clock runs from the port buffer on
+  the west edge through a repair buffer to the root at (154, 105) um, then through five BUFx12 levels, three of them
+  in the 4 um gap between the two lanes (x 104.4 um, y 140 to 175 um, up, down and up again), to a leaf at (53, 186)
+  um. The raised lanes now cover the place of the tree's branch points, which is the likeliest cause; it was read
+  from the database's clock nets, not timed stage by stage.
 - The layout check passes hold-buffer area (8.31%), SLVT share (2.74%), starting utilization (53.0%), pin faults,
   the pin order (no pin changed), layers, and ``lane_crossings`` (0).
 - Scan shift passes through all 16 chains (12,036 flops), and the four-state simulation passes.

@@ -95,8 +95,9 @@ Open:
 - Release 1.0: a clean rebuild at the release commit with `make signoff` and `make handoff`, compared with this
   table, is still to be run and recorded, and the release is then named here.
 - Clock insertion: 349.6 ps at SS against 350 ps, with 0.4 ps to spare. The tree change of df375f7 shortened the
-  relayed feeds and ended the SRAM pins' weak last buffer, but on this floorplan the latest sinks are now selector
-  and read-port registers near the lanes, and the cause is not traced (`runs/top_signoff.rst`, fifth run).
+  relayed feeds and ended the SRAM pins' weak last buffer, but on this floorplan the latest sinks are free selector
+  and read-port registers, whose clock passes three tree levels placed in the 4 um gap between the raised lanes
+  (`runs/top_signoff.rst`, fifth run); the tree is not yet built around the lanes.
 - Memory: detailed routing peaks at 39.1 GB and the ECO's route at 41.0 GB on 8 threads, of this machine's 47 GB;
   fewer threads took little off, and the cause is not traced (`runs/README.rst`, stage times).
 - CI time: 26 minutes beside a route and about 23 alone, against 20. Most of the top's global placement (about 350
