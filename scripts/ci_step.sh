@@ -14,11 +14,16 @@ summary() {
   passed=$(awk '$2 == "passed"' "$record" | wc -l)
   failed=$(awk '$2 == "failed"' "$record" | wc -l)
   total=$(awk '{ sum += $3 } END { print sum + 0 }' "$record")
+  if [ ! -s "$record.start" ]; then
+    echo "ci: no start time ($record.start is missing)"
+    exit 1
+  fi
+  wall=$(( $(date +%s) - $(cat "$record.start") ))
   names=$(awk '$2 == "failed" { print $1 }' "$record" | paste -sd, -)
   if [ "$failed" -gt 0 ]; then
-    echo "ci: $passed passed, $failed failed ($names), $total s"
+    echo "ci: $passed passed, $failed failed ($names), $total s in steps, $wall s wall"
   else
-    echo "ci: $passed passed, $failed failed, $total s"
+    echo "ci: $passed passed, $failed failed, $total s in steps, $wall s wall"
   fi
 }
 
@@ -31,6 +36,7 @@ case ${1:-} in
   begin)
     mkdir -p "$(dirname "$record")"
     : > "$record"
+    date +%s > "$record.start"
     exit 0
     ;;
 
