@@ -73,6 +73,11 @@ reset, and the first sum after it starts with ``in_clear``, so the bench takes t
 as it comes. No test drawn from the specification can catch this mutant. It would take a stated reset value for the
 sums, which the RTL has (zero) but the plan does not.
 
+A run with --only design,bench,coverage,mutants at the working tree of b213a78, after the top's bench gained its
+test-mode reset (see the record Top mutants), gave the same figures: 29 of 30 in the draw over all modules and 20 of
+20 in control logic, with mutant 16 the only survivor. The lane's own bench was not changed, and
+``--only gatesim`` on it passed 10 of 10 items.
+
 What the top's bench cannot show
 --------------------------------
 

@@ -17,6 +17,7 @@ module whistler_csi_tb;
   localparam logic [7:0] OP_MEASURE = 8'h0B;
   localparam logic [7:0] OP_MARK = 8'h0C;
   localparam logic [7:0] OP_READ_STREAM = 8'h0D;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0E;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int WAIT_CORE = 0;
@@ -45,6 +46,7 @@ module whistler_csi_tb;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
@@ -115,7 +117,7 @@ module whistler_csi_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -288,6 +290,10 @@ module whistler_csi_tb;
   int core_low_edges = 0;
   bit core_ready_seen = 1'b1;
   bit read_ready_seen = 1'b1;
+
+  // With test_mode high a reset pin reaches the logic at once, so the ports are blocked earlier than these windows
+  // assume and the checks still hold. The sweep then starts at the release edge itself.
+  bit next_test_mode = 1'b0;
 
   bit ring_reset_pending = 1'b0;
   int ring_reset_countdown = 0;
@@ -686,6 +692,7 @@ module whistler_csi_tb;
       rd_req_addr = next_request.addr;
       read_offer = next_request;
       res_ready = next_res_ready;
+      test_mode = next_test_mode;
 
       if (fall_now) begin
         core_rst_n = 1'b0;
@@ -1006,6 +1013,10 @@ module whistler_csi_tb;
             end
             default: give_up($sformatf("an unknown measurement %0d", a));
           endcase
+        end
+        OP_TEST_MODE: begin
+          next_test_mode = a[0];
+          @(core_tick);
         end
         OP_MARK: begin
           label = text_of(word[247:0]);
