@@ -179,7 +179,8 @@ second lane run.
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote, which the check ``record`` compares
 against. Its first whole run on the lane is ``lane_signoff.rst``. The lane's mutants by the top's bench alone are in
-``lane_mutants.rst``, and the self-tests of the project's own checks in ``own_checks.rst``.
+``lane_mutants.rst``, the top's surviving mutants and the test that catches one of them in ``top_mutants.rst``, and
+the self-tests of the project's own checks in ``own_checks.rst``.
 
 Run times
 ---------
@@ -273,3 +274,43 @@ incremental route at 41.0 GB, against 46.8 GB on 12 threads. Most of that memory
 (about 36 GB within its first 15 minutes at either thread count), so the thread count is not its main cause; the
 cause is not traced, and both stages stay close to this machine's 47 GB. A sign-off or CI run beside them swapped
 on the tenth run; here a CI run beside detailed routing did not.
+
+Global placement without the supply pins
+----------------------------------------
+
+Two thirds of the top's global placement went on re-timing: after each net that the timing-driven passes rebuffer,
+the resizer re-timed every pin on VDD and VSS (79,017 each). ``flow/gpl.tcl`` now disconnects every instance pin of
+both nets before ``global_placement`` and joins them again after it, in the reverse of their order, since a join puts
+the pin at the head of the net's list. Run on the floorplan of the eleventh routing run's clean build, on 8 threads
+beside other runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before (s)
+     - after (s)
+     - database
+   * - top, global placement
+     - 509
+     - 224
+     - ``3_1_gpl.odb`` and ``3_gpl.odb`` byte for byte the same
+   * - lane, global placement
+     - 49
+     - 39
+     - ``3_1_gpl.odb`` and ``3_place.odb`` byte for byte the same
+
+A first trial, which joined the pins in their first order and left the SRAMs' pins connected, placed every cell in
+the same place but changed the order of the supply nets' pin lists, and so the database's bytes.
+
+Memory of detailed routing
+--------------------------
+
+The peak is not set by the thread count (39.1 GB on 8 threads, 41.8 GB on 12) nor by the allocator. On the lane's
+route stage, ``LD_PRELOAD`` of jemalloc gave the same database byte for byte with a peak of 5.3 GB against 5.6 GB.
+On the top, ``MALLOC_ARENA_MAX=2`` slowed the router's pin access more than fivefold (101 CPU minutes against 24,
+still unfinished), so that run was stopped. Within the lane's first pass the memory rises and falls between 2.6 and
+4.3 GB as regions of workers are routed, so most of it is the router's working set within a pass. The top, with 32 times
+the lane's area and about 8 times its cells, holds 36 to 39 GB through every pass. ``detailed_route`` has no option that
+bounds the number of regions routed at once, and routing the top in parts has not been tried, so the routing stages
+stay close to this machine's 47 GB.
