@@ -34,5 +34,9 @@ empty = [c.name for c in result.each_cell()
          if c.is_empty() and c.name != top and not allowed_empty.match(c.name)]
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout, first {empty[0]}")
-result.write(gds_file)
+# Cell timestamps are written as zero, so that the same layout gives the same
+# file and the top's final stage is not run again for a lane rebuilt unchanged.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")
