@@ -229,3 +229,30 @@ the flat check takes them):
 
 The two gates of the ring domain stay 48 and 58 ps late, as before. The routed figures of this tree are those of the
 eleventh routing run (``top_routing.rst``) and its sign-off.
+
+Trial: the gap between the lanes closed to the tree
+---------------------------------------------------
+
+On the signed-off layout the latest core sink's clock passes three tree levels placed in the 3.9 um gap between the
+two lanes (x 103.2 to 107.1 um, y 138.2 to 179.3 um). The tree builder keeps its buffers off the lanes, which are
+obstructions to it, and legalization then puts the branch points that fall on a lane into the gap. As a trial, the
+tree stage was run again from the signed-off placement (its ``3_place.odb``, byte for byte) with a hard placement
+blockage over the gap while the trees are built and the feeds placed, removed before the database is written. The
+latest core clock latency at SS, read by ``report_clock_latency`` on each tree-stage database with placement
+parasitics and clock wires on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - latest core sink
+     - latency
+   * - flow of df375f7 (signed-off layout)
+     - ``u_chan_store.rp_data[17]``
+     - 373.9 ps
+   * - gap blocked (trial)
+     - ``u_result_tx.g_record[10].record_q[13]``
+     - 368.9 ps
+
+The trial took 5 ps off the stage's estimate. It is not in the flow, since it changes the layout, which then needs a
+full rebuild and sign-off; the clock-tree stage, routing and flat timing were not run on it.
