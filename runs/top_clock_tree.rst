@@ -244,15 +244,23 @@ parasitics and clock wires on M5:
 .. list-table::
    :header-rows: 1
 
-   * - tree stage
-     - latest core sink
-     - latency
-   * - flow of df375f7 (signed-off layout)
-     - ``u_chan_store.rp_data[17]``
-     - 373.9 ps
-   * - gap blocked (trial)
-     - ``u_result_tx.g_record[10].record_q[13]``
-     - 368.9 ps
+   * - stage
+     - flow of df375f7 (signed-off layout)
+     - gap blocked (trial)
+   * - tree: latest core sink, latency
+     - ``u_chan_store.rp_data[17]``, 373.9 ps
+     - ``u_result_tx.g_record[10].record_q[13]``, 368.9 ps
+   * - clock-tree stage (repair and legalization): latest core sink, latency
+     - ``u_chan_store.rp_data[17]``, 373.9 ps
+     - ``u_scheduler.sel_sigma2[3]``, 372.4 ps
+   * - clock-tree stage: hold buffers inserted
+     - 7,458
+     - 7,715
+   * - clock-tree stage: setup, hold
+     - +2.7 ps, +12.9 ps
+     - -0.1 ps, +13.7 ps
 
-The trial took 5 ps off the stage's estimate. It is not in the flow, since it changes the layout, which then needs a
-full rebuild and sign-off; the clock-tree stage, routing and flat timing were not run on it.
+Of the 5 ps gained at the tree stage, 1.5 ps were left once the clock-tree stage had repaired and legalized, for
+257 more hold buffers and a setup miss of 0.1 ps at that stage, so the change was not taken further. It is not in
+the flow, and routing and flat timing were not run on it. With the gap closed the latest sink moved to registers of
+other units, so the gap's detour sets only part of the late end of the tree.
