@@ -14,6 +14,10 @@ checks (``make checks``) pass. Detailed routing ended with no violation after th
 (50 um above the SRAM row), each channel mouth was given a placement density ceiling of 50%, and the lane's abstract
 was made to obstruct its whole outline.
 
+The views are delivered as release 1.0, commit 9da9eea. Its release run built both levels again from a clean
+checkout on 2026-12-26, gave the same layout databases byte for byte and the same sign-off figures, and wrote the views with
+``make handoff`` (``runs/release_1_0.rst``).
+
 Instantiation
 -------------
 

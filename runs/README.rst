@@ -169,7 +169,16 @@ typical-only views, so top-level figures are estimates.
      - GDS; whole sign-off run: SIGNOFF PASS
      - +26.0
      - 0
-     - +5.9
+     - +7.7
+     - 0
+     - 0
+     - 61,313 (12,055)
+   * - top, release 1.0: clean checkout of ``9da9eea``, ``make signoff`` and ``make handoff``
+     - ``release_1_0.rst``
+     - GDS and hand-off views; whole sign-off and release runs: SIGNOFF PASS
+     - +26.0
+     - 0
+     - +7.7
      - 0
      - 0
      - 61,313 (12,055)

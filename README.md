@@ -9,24 +9,29 @@ as one hard block, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane
 
 ![Units of the top level: SRAM row, channels, lanes and the units around them](runs/whistler_csi_units.png)
 
-The design is **signed off** on the layout of the flow of commit df375f7 (the eleventh routing run). That layout was
-built in a clean clone with an empty `build/`, and `make signoff` there, at commit 6a54d3a with nothing pending and
-no stage to build again, gave SIGNOFF PASS at both levels, `csi_mac_lane` (27 passed) and `whistler_csi` (30
-passed), and every one of the project's own checks passed (`runs/top_signoff.rst`, fifth run). The top's release run
-(`signoff run --release`) also gave SIGNOFF PASS. Timing at the top rests on the SRAMs' typical-only views, so its
-slack, power and IR-drop figures are estimates. Release 1.0 is not yet named: the rebuild from a clean checkout of
-the release commit, with the hand-off target and the comparison with this table, is still to be run (see Open).
+The design is **signed off** as **release 1.0**, commit 9da9eea, whose release run on 2026-12-26 built both levels
+from a clean checkout with an empty `build/`. There `make signoff` gave SIGNOFF PASS at both levels,
+`csi_mac_lane` and `whistler_csi`, with every one of the project's own checks passing, `make handoff` wrote and
+checked every hand-off view, and the release runs (`signoff run --release`) of both levels gave SIGNOFF PASS
+(`runs/release_1_0.rst`). The layout is that of the eleventh routing run (flow of df375f7), its databases rebuilt byte for byte,
+and every sign-off figure equals that of its fifth whole sign-off run, from which the table below is taken. Timing
+at the top rests on the SRAMs' typical-only views, so its slack, power and IR-drop figures are estimates.
+
+Commits after the release change no layout. Global placement takes half the time for the same database, the GDS
+carries no timestamps, CI runs the bench beside the flow, and the bench has a test-mode reset that catches one more
+mutant (`runs/README.rst`, `runs/top_mutants.rst`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. The top's figures are from its fifth whole sign-off run and the
 own checks on the layout of the flow of commit df375f7 (8 threads, built from a clean clone; `runs/top_signoff.rst`,
-`runs/top_routing.rst`, eleventh run), from the RTL of 0a37c4a.
+`runs/top_routing.rst`, eleventh run), from the RTL of 0a37c4a. The release run of 1.0 at 9da9eea gave every one of
+these figures again (`runs/release_1_0.rst`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| top, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | `make signoff` at 6a54d3a, layout of df375f7 (`runs/top_signoff.rst`) |
-| lane, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 27 passed | `make signoff` at 6a54d3a (`runs/lane_signoff.rst`, `runs/top_signoff.rst`) |
+| top, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | `make signoff` at 6a54d3a, layout of df375f7 (`runs/top_signoff.rst`); release 1.0: `make signoff` and `signoff run --release` at 9da9eea (`runs/release_1_0.rst`) |
+| lane, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 27 passed | `make signoff` at 6a54d3a (`runs/lane_signoff.rst`, `runs/top_signoff.rst`); release 1.0 at 9da9eea (`runs/release_1_0.rst`) |
 | core clock, setup at SS | 1.25 ns | top +26.0 ps; lane +181.6 ps | `signoff`, layout of df375f7 |
 | hold, every corner | 0 | top +5.9 ps (SS), +7.7 ps (FF), +10.0 ps (TT) | `signoff`, layout of df375f7 |
 | clock insertion, core domain | 350 ps | 349.6 ps at SS, 277.3 ps at TT, 238.8 ps at FF, over 11,706 flops and 21 SRAM clock pins, lanes included | `make checks`, layout of df375f7 |
@@ -48,11 +53,11 @@ own checks on the layout of the flow of commit df375f7 (8 threads, built from a 
 | hold-buffer area, SLVT share | 10%, 32% | 8.31%, 2.74% of cells | `make checks`, layout of df375f7 |
 | power | none | 108.2 mW on the workload (each lane with its own bench's 3.23 mW) | `signoff`, layout of df375f7 |
 | scan shift | every chain | 16 chains, 12,036 flops, pass | `make checks`, layout of df375f7 |
-| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20); survivors listed in the run's notes | `signoff`, layout of df375f7 |
+| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20); 90% (18 of 20) control with the bench of 2587670 | `signoff`, layout of df375f7; `signoff --only mutants` at 2587670's tree (`runs/top_mutants.rst`) |
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) by its own bench, now its design bench | `signoff --release`, configuration of 048073d (`runs/lane_mutants.rst`) |
 | coverage | 90% lines and branches | 99.71% lines, 99.30% branches | `signoff`, layout of df375f7 |
 | four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, layout of df375f7; CI |
-| CI time | 20 minutes | 26 minutes (10 steps) beside a detailed route on 70d62f2, 38 minutes beside two sign-off runs on 7cfd138; about 23 minutes on 8071f07 | `.ci/run` |
+| CI time | 20 minutes | 19 minutes (1,126 s wall, 10 steps) beside the release's sign-off runs on 84b9e8c; 15 minutes (904 s) beside a detailed route on 13951b8 | `.ci/run` |
 
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
 
@@ -81,35 +86,39 @@ Done:
 - Whole sign-off runs of both levels at SIGNOFF PASS on the layout of df375f7 within one `make signoff`, with the
   own checks passing, and release runs of both levels at SIGNOFF PASS (`runs/top_signoff.rst`, fifth run;
   `runs/lane_signoff.rst`).
+- Release 1.0 (commit 9da9eea, 2026-12-26): from a clean checkout, `make signoff` gave SIGNOFF PASS at both levels
+  with every own check passing, `make handoff` wrote and checked every view, and both release runs gave SIGNOFF
+  PASS. Every database from the floorplan to the final stage equals the fifth run's byte for byte, and every figure
+  of the table above was given again (`runs/release_1_0.rst`).
 - The project's own checks, which `make signoff` runs after the sign-off command and each of which has refused
   broken inputs (`make selftest`, `runs/own_checks.rst`): flat timing across both levels with insertion, skew and
   the per-macro clock table (`scripts/flat_timing.py`), hold-buffer area, SLVT share, utilization, pin order,
   layers and top wires inside a lane (`scripts/check_layout.py`), scan shift through every chain
   (`scripts/scan_shift.py`) and the four-state simulation (`scripts/xprop_sim.py`, also in CI).
-- CI (`.ci/run`, which runs `make ci`) counts the steps that it ran and passed; it passed on a clean clone with an
-  empty HOME on commit 70d62f2 (`ci: 10 passed, 0 failed, 1581 s`, beside a detailed route) and on 7cfd138
-  (`ci: 10 passed, 0 failed, 2279 s`, beside two sign-off runs). The later commits change only records and this
-  README.
+- CI (`.ci/run`, which runs `make ci`) counts the steps that it ran and passed and gives the wall time; the bench
+  runs beside the flow. It passed on a clean clone with an empty HOME on commit 84b9e8c (`ci: 10 passed, 0 failed,
+  1381 s in steps, 1126 s wall`, beside the release's sign-off runs) and on 13951b8 (904 s wall, beside the
+  release's detailed route).
+- Global placement frees the supply pins while the placer runs, which took the top's stage from 509 to 224 s with
+  the same database, and the GDS is written without timestamps, so that the same layout gives the same file
+  (`runs/README.rst`).
 
 Open:
-- Release 1.0: a clean rebuild at the release commit with `make signoff` and `make handoff`, compared with this
-  table, is still to be run and recorded, and the release is then named here.
-- Clock insertion: 349.6 ps at SS against 350 ps, with 0.4 ps to spare. The tree change of df375f7 shortened the
-  relayed feeds and ended the SRAM pins' weak last buffer, but on this floorplan the latest sinks are free selector
-  and read-port registers, whose clock passes three tree levels placed in the 4 um gap between the raised lanes
-  (`runs/top_signoff.rst`, fifth run); the tree is not yet built around the lanes.
-- Memory: detailed routing peaks at 39.1 GB and the ECO's route at 41.0 GB on 8 threads, of this machine's 47 GB;
-  fewer threads took little off, and the cause is not traced (`runs/README.rst`, stage times).
-- CI time: 26 minutes beside a route and about 23 alone, against 20. Most of the top's global placement (about 350
-  of 500 s) goes on re-timing every supply pin after each rebuffered net; freeing the supply pins while the placer
-  runs took the stage to 195 s in a trial, but the placed database is not byte-identical, so the change waits for
-  the next rebuild of the layout.
+- Clock insertion: 349.6 ps at SS against 350 ps, with 0.4 ps to spare. The latest sinks are free selector and
+  read-port registers, whose clock passes three tree levels placed in the 3.9 um gap between the raised lanes
+  (`runs/top_signoff.rst`, fifth run). A trial that closed the gap to the tree builder kept 1.5 ps of its 5 ps
+  through the clock-tree stage, for 257 more hold buffers, so the tree is not yet built around the lanes
+  (`runs/top_clock_tree.rst`).
+- Memory: detailed routing peaks at 39.0 GB and the ECO's route at 41.2 GB on 8 threads, of this machine's 47 GB.
+  Neither the thread count nor the allocator sets it. It is the router's working set within a pass, which no option
+  of `detailed_route` bounds, and routing the top in parts has not been tried (`runs/README.rst`).
 - The SDC sets no clock-path transition limit, so the flow does not repair clock slew; sign-off's clock check
   passes (28.3 ps).
-- Scan: 16 chains stitched by place, 15 in the core domain of 610 to 795 flops and the ring domain's of 330 flops;
+- Scan: 16 chains stitched by place, 15 in the core domain of 776 to 830 flops and the ring domain's of 330 flops;
   they are not balanced further.
-- Mutants: the top's survivors 2, 20, 97, 103 and 105 and the lane's survivor 16 (a reset value of the sums that
-  the specification does not give) have no better test yet.
+- Mutants: the top's survivors 2, 20, 97 and 105 and the lane's survivor 16 have no test. By the RTL and the output
+  traces of every run, none of them changes anything that the specifications define at the ports; this is not
+  proved (`runs/top_mutants.rst`, `runs/lane_mutants.rst`).
 
 ## Use
 
