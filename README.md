@@ -57,7 +57,7 @@ these figures again (`runs/release_1_0.rst`).
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) by its own bench, now its design bench | `signoff --release`, configuration of 048073d (`runs/lane_mutants.rst`) |
 | coverage | 90% lines and branches | 99.71% lines, 99.30% branches | `signoff`, layout of df375f7 |
 | four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, layout of df375f7; CI |
-| CI time | 20 minutes | 19 minutes (1,126 s wall, 10 steps) beside the release's sign-off runs on 84b9e8c; 15 minutes (904 s) beside a detailed route on 13951b8 | `.ci/run` |
+| CI time | 20 minutes | 14 minutes (825 s wall, 10 steps) alone on cc9a2fb; 19 minutes (1,126 s) beside the release's sign-off runs on 84b9e8c | `.ci/run` |
 
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
 
@@ -96,9 +96,9 @@ Done:
   layers and top wires inside a lane (`scripts/check_layout.py`), scan shift through every chain
   (`scripts/scan_shift.py`) and the four-state simulation (`scripts/xprop_sim.py`, also in CI).
 - CI (`.ci/run`, which runs `make ci`) counts the steps that it ran and passed and gives the wall time; the bench
-  runs beside the flow. It passed on a clean clone with an empty HOME on commit 84b9e8c (`ci: 10 passed, 0 failed,
-  1381 s in steps, 1126 s wall`, beside the release's sign-off runs) and on 13951b8 (904 s wall, beside the
-  release's detailed route).
+  runs beside the flow. It passed on a clean clone with an empty HOME on commit cc9a2fb (`ci: 10 passed, 0 failed,
+  1095 s in steps, 825 s wall`, with nothing else running), on 84b9e8c (1,126 s wall, beside the release's sign-off
+  runs) and on 13951b8 (904 s wall, beside the release's detailed route). Later commits change only this README.
 - Global placement frees the supply pins while the placer runs, which took the top's stage from 509 to 224 s with
   the same database, and the GDS is written without timestamps, so that the same layout gives the same file
   (`runs/README.rst`).
@@ -131,7 +131,8 @@ the sign-off command, which judges every level. The test command, which CI runs,
 It runs the model's tests, checks the committed cases against the model, runs the four-state simulation and
 `signoff` on the bench with coverage and mutants, takes the lane through its views and the top through global
 placement, runs `signoff --early` on both levels and holds them to the floorplan with `scripts/check_floorplan.py`.
-Each step is timed, and the run ends with the count of the steps that passed and failed.
+The bench runs beside the flow. Each step is timed, and the run ends with the count of the steps that passed and
+failed and the wall time.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO stage included, runs both sign-off runs
 and then `make checks`. `make handoff` writes the hand-off views of the final layout to `build/handoff`
