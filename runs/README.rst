@@ -315,11 +315,34 @@ the same place but changed the order of the supply nets' pin lists, and so the d
 Memory of detailed routing
 --------------------------
 
-The peak is not set by the thread count (39.1 GB on 8 threads, 41.8 GB on 12) nor by the allocator. On the lane's
-route stage, ``LD_PRELOAD`` of jemalloc gave the same database byte for byte with a peak of 5.3 GB against 5.6 GB.
-On the top, ``MALLOC_ARENA_MAX=2`` slowed the router's pin access more than fivefold (101 CPU minutes against 24,
-still unfinished), so that run was stopped. Within the lane's first pass the memory rises and falls between 2.6 and
-4.3 GB as regions of workers are routed, so most of it is the router's working set within a pass. The top, with 32 times
-the lane's area and about 8 times its cells, holds 36 to 39 GB through every pass. ``detailed_route`` has no option that
-bounds the number of regions routed at once, and routing the top in parts has not been tried, so the routing stages
-stay close to this machine's 47 GB.
+The peak is not set by the thread count (39.1 GB on 8 threads, 41.8 GB on 12) nor by the allocator. The top's route
+stage, run again from the eleventh run's global route on 4 threads and stopped in its first pass, held the same
+memory as on 8 at each step of that pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass
+     - 8 threads (eleventh run)
+     - 4 threads
+   * - 10%
+     - 13.4 GB
+     - 12.6 GB
+   * - 20%
+     - 24.5 GB
+     - 23.8 GB
+   * - 30%
+     - 29.2 GB
+     - 28.6 GB
+   * - 40%
+     - 29.4 GB
+     - 28.7 GB
+
+On the lane's route stage, ``LD_PRELOAD`` of jemalloc gave the same database byte for byte with a peak of 5.3 GB
+against 5.6 GB. On the top, ``MALLOC_ARENA_MAX=2`` slowed the router's pin access more than fivefold (101 CPU minutes
+against 24, still unfinished), so that run was stopped. Within the lane's first pass the memory rises and falls
+between 2.6 and 4.3 GB as regions of workers are routed. On the top it grows with the share of the first pass that
+is routed, on 4 threads as on 8, and on 8 it reached about 36 GB at the end of that pass and stayed near there
+through every later pass. What holds it was
+not traced further. ``detailed_route`` has no option that bounds it, and routing the top in parts has not been
+tried, so the routing stages stay close to this machine's 47 GB.

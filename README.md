@@ -110,8 +110,9 @@ Open:
   through the clock-tree stage, for 257 more hold buffers, so the tree is not yet built around the lanes
   (`runs/top_clock_tree.rst`).
 - Memory: detailed routing peaks at 39.0 GB and the ECO's route at 41.2 GB on 8 threads, of this machine's 47 GB.
-  Neither the thread count nor the allocator sets it. It is the router's working set within a pass, which no option
-  of `detailed_route` bounds, and routing the top in parts has not been tried (`runs/README.rst`).
+  Neither the thread count (4, 8 and 12 tried) nor the allocator sets it. It grows with the share of the first pass
+  that is routed, what holds it was not traced, no option of `detailed_route` bounds it, and routing the top in
+  parts has not been tried (`runs/README.rst`).
 - The SDC sets no clock-path transition limit, so the flow does not repair clock slew; sign-off's clock check
   passes (28.3 ps).
 - Scan: 16 chains stitched by place, 15 in the core domain of 776 to 830 flops and the ring domain's of 330 flops;
