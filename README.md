@@ -98,7 +98,8 @@ Done:
 - CI (`.ci/run`, which runs `make ci`) counts the steps that it ran and passed and gives the wall time; the bench
   runs beside the flow. It passed on a clean clone with an empty HOME on commit cc9a2fb (`ci: 10 passed, 0 failed,
   1095 s in steps, 825 s wall`, with nothing else running), on 84b9e8c (1,126 s wall, beside the release's sign-off
-  runs) and on 13951b8 (904 s wall, beside the release's detailed route). Later commits change only this README.
+  runs) and on 13951b8 (904 s wall, beside the release's detailed route). Later commits change only records and this
+  README.
 - Global placement frees the supply pins while the placer runs, which took the top's stage from 509 to 224 s with
   the same database, and the GDS is written without timestamps, so that the same layout gives the same file
   (`runs/README.rst`).
