@@ -212,7 +212,7 @@ $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/grt.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/4_cts.odb flow/run.sh $(TOP_DIR)/logs/5_grt.log $(OPENROAD) flow/top_grt.tcl
 
 $(TOP_DIR)/route.sum: $(TOP_DIR)/5_grt.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_route.tcl \
+	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_route.tcl flow/route_grid.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING flow/settings/$(TOP).tcl#DETAILED\ ROUTE -- "$(TOOLS)" "$(TOP_ENV)"
 
 $(TOP_DIR)/5_route.odb: THREADS = $(call threads,$(TOP),route)
@@ -227,7 +227,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
 eco-top: $(TOP_DIR)/5_1_eco.odb
 
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_extract.tcl flow/top_eco.tcl flow/report.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_extract.tcl flow/top_eco.tcl flow/route_grid.tcl flow/report.tcl \
 	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING flow/settings/$(TOP).tcl#DETAILED\ ROUTE \
 	  flow/settings/$(TOP).tcl#ECO -- "$(TOOLS)" "$(TOP_ENV)"
 

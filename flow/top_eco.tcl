@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/route_grid.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -273,7 +274,7 @@ set access_file $level_dir/5_1_eco.access_nets
 proc route_once {rpt} {
   set block [ord::get_db_block]
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $rpt -droute_end_iter $::droute_end_iter -verbose 1} msg]
+  set failed [catch {detailed_route_wide_gcells $::droute_gcell_factor -output_drc $rpt -droute_end_iter $::droute_end_iter -verbose 1} msg]
   set out [utl::teeStringEnd]
   if {!$failed} {
     return

@@ -100,6 +100,13 @@ foreach vt {L R SL} {
 # 12 threads it took up to 43.6 GB of this machine's 47 GB, so it runs on 8.
 set route_threads 8
 set droute_end_iter 30
+# The detailed router keeps every worker of a checkerboard colour in memory
+# until the colour is done (flow/route_grid.tcl), about a thousand workers a
+# colour on the global route's gcells of 0.57 um, so the stage took 39.0 GB
+# and the ECO stage's route 41.2 GB on 4, 8 or 12 threads alike. On gcells
+# twice as wide and tall, the first pass of the signed-off layout's route took
+# 16.7 GB at 30% against 29.2 GB, with 5,064 violations there against 7,271.
+set droute_gcell_factor 2
 
 # ECO
 set eco_threads 8
