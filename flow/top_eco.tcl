@@ -70,7 +70,23 @@ if {$eco_repair} {
   set wired_before [wired_nets]
   remove_fillers
   set_global_routing_layer_adjustment $signal_layers $top_route_adjustment
-  global_route -start_incremental
+  # Without the layers' resistance weighed, the clock trunk and root nets of a
+  # resized root came back on M4 and M5 instead of M6 and M7, and the latest
+  # core flops 1.2 ps later than before the resize.
+  global_route -start_incremental -resistance_aware
+
+  # CLOCK ROOT
+  # The register tree's root takes the trunk at 70 ps of slew at SS, 190 um of
+  # wire from the port, and on the twelfth routing run the latest core flops
+  # came 2.3 ps over the 350 ps insertion limit. Each cell in eco_clock_resize
+  # gets the master named beside it.
+  foreach {name master} $eco_clock_resize {
+    if {[$block findInst $name] eq "NULL"} {
+      error "eco: clock cell $name is not in the design"
+    }
+    replace_cell [get_cells $name] $master
+    puts "eco: $name is now $master"
+  }
 
   # Slew and load: the placement's repair judged estimated wires, and the
   # routed layout had 559 pins over the kit's 320 ps at SS in sign-off. The
@@ -143,7 +159,7 @@ if {$eco_repair} {
   }
   check_placement -verbose
   puts "eco: $added cells added and $changed changed by repair"
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -resistance_aware -allow_congestion
   filler_placement $fill_cells
   global_connect
   set lost [expr {$wired_before - [wired_nets]}]

@@ -121,6 +121,10 @@ set eco_cap_margin 10
 set eco_setup_margin 5.0
 set eco_setup_moves vt_swap,sizeup
 set eco_hold_margin 8.0
+# A BUFx16f at the register tree's root took 8.8 ps off the latest core flop's
+# insertion at SS on the routed layout (a what-if on its final netlist and
+# parasitics), and an upsized trunk buffer only 1 ps.
+set eco_clock_resize {clkbuf_0_core_clk BUFx16f_ASAP7_75t_SL}
 set eco_max_rerouted 3000
 # The ECO stage routes again the nets that each violation of detailed routing
 # names, and in each further round also the small signal nets of every cell
