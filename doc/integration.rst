@@ -18,6 +18,11 @@ The views are delivered as release 1.0, commit 9da9eea. Its release run built bo
 checkout on 2026-12-26, gave the same layout databases byte for byte and the same sign-off figures, and wrote the views with
 ``make handoff`` (``runs/release_1_0.rst``).
 
+The flow after 1.0 routes the top on wider gcells and gives the core clock's root a stronger buffer, so a build of
+a later commit gives another layout (``runs/top_routing.rst``, twelfth run). That layout is signed off, with core
+insertion 348.1 ps at SS against the 349.6 ps below, but no release has been cut from it. The figures and views in
+these notes are release 1.0's.
+
 Instantiation
 -------------
 
@@ -400,7 +405,8 @@ work tree had changes.
      - It equals the committed record.
    * - ``doc/whistler_csi_macro_clock.rst``
      - the project's flat timing of the delivered netlists with both levels' parasitics, in functional mode at SS
-       and FF. The same table is committed as ``runs/whistler_csi_macro_clock.rst``.
+       and FF. ``make handoff`` also writes it to ``runs/whistler_csi_macro_clock.rst``, which holds the table of
+       the latest layout so handed off (now the twelfth routing run's, not release 1.0's).
      - Every net is annotated, setup and hold are met, also across the lanes' boundaries, and the core clock's
        insertion and skew are within 350 and 80 ps.
 

@@ -182,6 +182,16 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 0
      - 61,313 (12,055)
+   * - top, detailed routing on gcells twice as wide, BUFx16f clock root in the ECO stage, flow of ``84ac0fe``
+       (twelfth routing run)
+     - ``top_routing.rst`` (twelfth run), ``top_clock_tree.rst`` (fourth change), ``top_signoff.rst`` (sixth run)
+     - GDS; whole sign-off run: SIGNOFF PASS
+     - +21.7
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 61,313 (12,053)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
@@ -340,9 +350,57 @@ memory as on 8 at each step of that pass:
 
 On the lane's route stage, ``LD_PRELOAD`` of jemalloc gave the same database byte for byte with a peak of 5.3 GB
 against 5.6 GB. On the top, ``MALLOC_ARENA_MAX=2`` slowed the router's pin access more than fivefold (101 CPU minutes
-against 24, still unfinished), so that run was stopped. Within the lane's first pass the memory rises and falls
-between 2.6 and 4.3 GB as regions of workers are routed. On the top it grows with the share of the first pass that
-is routed, on 4 threads as on 8, and on 8 it reached about 36 GB at the end of that pass and stayed near there
-through every later pass. What holds it was
-not traced further. ``detailed_route`` has no option that bounds it, and routing the top in parts has not been
-tried, so the routing stages stay close to this machine's 47 GB.
+against 24, still unfinished), so that run was stopped, and ``MALLOC_MMAP_THRESHOLD_`` and ``MALLOC_TRIM_THRESHOLD_``
+at 128 kB left the first 10% of the first pass at 13.6 GB against 13.4 GB. So the memory is held, not lost to
+fragmentation.
+
+What holds it is the router's batching. Reading OpenROAD's detailed router (``FlexDR``), each pass cuts the die
+into workers of a few gcells a side and runs them in four checkerboard colours. Every worker of a colour keeps its
+data after it has routed, until the whole colour is done and written back. On the global route's gcells of
+0.57 um the top has about 1,000 workers in a colour, so the memory follows the share of the colour routed and not
+the thread count, and on the lane, with a few dozen workers a colour, it rises and falls within a pass as seen.
+The batch size has no command option in this release.
+
+The route and ECO stages therefore run the detailed router on gcells twice as wide and tall
+(``droute_gcell_factor`` 2, ``flow/route_grid.tcl``). The grid is widened just for ``detailed_route`` and set back
+before the database is written, so the global route, its guides and the ECO stage's incremental global route keep
+their grid. A colour then holds about 250 workers of four times the area. The route stage of the signed-off
+layout's global route, stopped in its first pass, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass
+     - gcells of 0.57 um (eleventh run)
+     - gcells of 1.14 um
+   * - 10%
+     - 13.4 GB
+     - 9.6 GB
+   * - 20%
+     - 24.5 GB
+     - 14.6 GB
+   * - 30%
+     - 29.2 GB, 7,271 violations
+     - 16.7 GB, 5,064 violations
+   * - 40%
+     - 29.4 GB
+     - 16.7 GB
+
+The whole stages, run from the same ``5_grt.odb`` on 8 threads (twelfth routing run, flow of 84ac0fe,
+``top_routing.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - eleventh run, release 1.0 build
+     - twelfth run
+   * - detailed route
+     - 3,119 s, 39.0 GB, seven passes
+     - 3,599 s, 22.8 GB, six passes
+   * - ECO (repair and incremental route)
+     - 1,971 s, 41.2 GB
+     - 1,075 s, 23.7 GB, after a first run of about seven minutes that stopped on DRT-1231
+
+Both routing stages now stay under half of this machine's 47 GB, so a sign-off or CI run can share the machine
+with them.

@@ -15,16 +15,16 @@ csi_mac_lane,wire_length_um,30142.7
 whistler_csi,bench_read_latency_cycles,3
 whistler_csi,bench_row_update_cycles,512
 whistler_csi,bench_select_cycles,2673
-whistler_csi,cell_area_um2,12055.3
+whistler_csi,cell_area_um2,12052.6
 whistler_csi,core_area_um2,61312.6
 whistler_csi,die_area_um2,62409.3
 whistler_csi,excepted_endpoints,608
 whistler_csi,exceptions,16
-whistler_csi,hold_slack_ns,0.005871
+whistler_csi,hold_slack_ns,0.004196
 whistler_csi,max_delays_ns,1.25
 whistler_csi,period_ns,1.25
-whistler_csi,power_mw,108.224
-whistler_csi,setup_slack_ns,0.02599
+whistler_csi,power_mw,108.232
+whistler_csi,setup_slack_ns,0.021744
 whistler_csi,synth_cells,74793
 whistler_csi,timed_endpoints,51250
-whistler_csi,wire_length_um,941956
+whistler_csi,wire_length_um,941553

@@ -264,3 +264,47 @@ Of the 5 ps gained at the tree stage, 1.5 ps were left once the clock-tree stage
 257 more hold buffers and a setup miss of 0.1 ps at that stage, so the change was not taken further. It is not in
 the flow, and routing and flat timing were not run on it. With the gap closed the latest sink moved to registers of
 other units, so the gap's detour sets only part of the late end of the tree.
+
+Fourth change: a stronger root on the routed layout
+---------------------------------------------------
+
+Routed on wider gcells (``top_routing.rst``, twelfth run), the same selector registers came 2.7 ps later, and core
+insertion at SS read 352.3 ps against 350. On that route about 100 ps of every register's clock go on the trunk
+from the port to the root: the port buffer, a repair buffer whose net also feeds the 21 feed taps, 85 um of wire to
+the root (69.9 ps of slew at its input), and the root itself, a BUFx12 with 8 loads (41.4 ps at SS). A what-if on
+the final netlist and parasitics took 8.8 ps off the latest flop with a BUFx16f at the root and 1.3 ps with one in
+place of the repair buffer, so the ECO stage now gives the root a BUFx16f before its repair (``eco_clock_resize``).
+Its incremental global route weighs layer resistance, so that the trunk and root nets stay on M6 and M7 when they
+are routed again. Flat timing on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (eleventh run)
+     - twelfth run, root unchanged
+     - twelfth run, BUFx16f root (84ac0fe)
+   * - core insertion at SS, TT, FF
+     - 349.6, 277.3, 238.8 ps
+     - 352.3, 278.6, 239.4 ps
+     - 348.1, 277.0, 239.6 ps
+   * - core skew at SS
+     - 60.9 ps
+     - 63.5 ps
+     - 65.3 ps
+   * - hold at FF
+     - +4.1 ps
+     - +5.4 ps
+     - +4.2 ps
+   * - hold buffers, share of the cell area
+     - 8.31%
+     - 8.28%
+     - 8.29%
+   * - SLVT share of the cells
+     - 2.74%
+     - 2.74%
+     - 2.74%
+
+Only the sinks below the root moved earlier; the SRAMs, gates and leaves fed from the taps did not, which is why
+skew rose by 1.8 ps while the latest sink came 4.2 ps sooner. The 1.9 ps left below the limit are still little, and
+the trunk's 85 um from the port to the root remain its largest part.

@@ -689,3 +689,129 @@ extracted layout with 40 hold buffers (39 endpoints under 8 ps at FF) and 3 slew
 its database, so the GDS that sign-off reads holds every repair. The layout check's ``lane_crossings`` figure is
 in ``top_signoff.rst`` with the own checks of this layout. The whole build, from a clean checkout with
 ``make views-lane final-top``, is in the run table's stage-time table.
+
+Twelfth run: detailed routing on wider gcells
+---------------------------------------------
+
+Detailed routing peaked at 39.1 GB and the ECO stage's route at 41.0 GB of this machine's 47 GB, on 4, 8 or 12
+threads alike. The detailed router keeps every worker of a checkerboard colour until the colour is written back,
+and on the global route's gcells of 0.57 um a colour holds about a thousand workers (``runs/README.rst``, memory of
+detailed routing). Both stages now run ``detailed_route`` on gcells twice as wide and tall
+(``droute_gcell_factor`` 2 in the settings, ``flow/route_grid.tcl``). The global route keeps its own grid and
+guides, and the grid is set back before each database is written.
+
+The route stage ran on the release 1.0 build's ``5_grt.odb``, whose stages up to the global route were unchanged
+(their stamps did not move), on 8 threads, and the ECO, grid and final stages followed (``make final-top``)::
+
+   pass   violations   (eleventh run)
+   0      32,241       27,408
+   1       5,942        5,104
+   2       5,105        3,627
+   3         230          257
+   4          10           32
+   5           0            1
+   6                        0
+
+The first pass is slower on the wider gcells (21 against 16 minutes), since each worker routes four times the area.
+The first three passes leave more violations than on the old grid, the fourth about as many, and the route ends one
+pass sooner.
+
+Clock insertion on this route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own flat-timing check on the first build of this route (flow of 0cf3eed) failed core clock insertion: 352.3 ps
+at SS against 350, 2.7 ps later than on the eleventh run at the same selector registers (``m1_high_q``,
+``root_y``), with every other figure passing and both sign-off runs at SIGNOFF PASS. The clock path to the latest
+flop at SS (late)::
+
+    33.5  clkbuf_port_core_clk/Y   BUFx16f
+    82.4  wire12767/Y              BUFx12f, 22 loads (the root and 21 feed taps), 46 fF
+    99.5  clkbuf_0_core_clk/A      69.9 ps of slew after 85 um of trunk
+   141.0  clkbuf_0_core_clk/Y      BUFx12, the register tree's root
+   377.0  clkbuf_leaf_31_core_clk/Y, after five BUFx12 levels and the leaf
+
+A what-if on the final netlist and parasitics gave 1.3 ps for a BUFx16f in place of the trunk's repair buffer and
+8.8 ps for one at the root. The ECO stage therefore gives the root that master (``eco_clock_resize``) before its
+repair. In the first trial the root's input and output nets were routed again on lower layers, and the gain was
+lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net, wire by layer (um)
+     - route stage
+     - ECO, root resized
+     - ECO, root resized, resistance weighed
+   * - trunk (``wire12767`` to the root and taps)
+     - M4 2.7, M5 0.1, M6 71.5, M7 9.0
+     - M4 9.3, M5 21.6, M6 65.6
+     - M4 2.4, M5 4.2, M6 72.1, M7 9.9
+   * - root net (``clknet_0_core_clk``)
+     - M4 0.3, M5 1.1, M6 68.6
+     - M4 7.5, M5 10.2, M6 61.2
+     - M4 6.6, M5 1.9, M6 62.7, M7 2.6
+
+The global route stage routes with ``-resistance_aware`` for this reason (section Clock wires above), and the ECO
+stage's incremental global route now does too. Flat timing on each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eleventh run
+     - twelfth run, flow of 0cf3eed
+     - root resized
+     - root resized, resistance weighed (84ac0fe)
+   * - core insertion at SS
+     - 349.6 ps
+     - 352.3 ps (FAIL)
+     - 353.5 ps (FAIL)
+     - 348.1 ps
+   * - core skew at SS
+     - 60.9 ps
+     - 63.5 ps
+     - 66.3 ps
+     - 65.3 ps
+   * - hold at FF, func
+     - +4.1 ps
+     - +5.4 ps
+     - -1.3 ps (FAIL)
+     - +4.2 ps
+   * - setup at SS, func
+     - +25.9 ps
+     - +24.9 ps
+     - +23.1 ps
+     - +21.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eleventh run (release 1.0 build)
+     - twelfth run (84ac0fe)
+   * - detailed route, time and peak
+     - 3,119 s, 39.0 GB
+     - 3,599 s, 22.8 GB
+   * - wire length, vias
+     - 941,905 um, 984,507
+     - 941,527 um, 974,082
+   * - extracted route before the ECO's repair, setup and hold (stage's own report)
+     - +27.5 ps, -0.6 ps
+     - +27.1 ps, +1.7 ps
+   * - ECO repair
+     - 40 hold and 3 slew buffers
+     - the root resized, 5 hold buffers and 1 slew buffer
+   * - ECO route, passes to no violation
+     - five (215, 12, 11, 6, 0)
+     - two (20, 0)
+   * - ECO stage, time and peak
+     - 1,971 s, 41.2 GB
+     - 1,075 s, 23.7 GB, after a first run of about seven minutes that stopped on DRT-1231
+   * - final stage, extracted setup and hold
+     - +20.6 ps, +7.7 ps
+     - +14.6 ps, +4.2 ps
+   * - cells
+     - 88,729
+     - 88,692
+
+The picture ``runs/whistler_csi_route.png`` (``make build/flow/whistler_csi/6_final.route.png``) is of this layout.

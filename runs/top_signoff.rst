@@ -533,3 +533,84 @@ the ``make signoff`` above, ended::
 The lane's release run on the same commit (own ``--out``, 8 jobs) ended ``SIGNOFF PASS csi_mac_lane: 27 passed``
 (setup +181.6 ps, hold +7.8 ps, power 3.23 mW). Not run yet: ``make signoff`` and ``make handoff`` from
 a clean checkout of the commit that names release 1.0, and the comparison of their figures with the README's table.
+
+Sixth whole run: the twelfth routing run's layout
+-------------------------------------------------
+
+The top's detailed routing now runs on gcells twice as wide, and the ECO stage gives the core clock's root a
+BUFx16f (``top_routing.rst``, twelfth run). ``make signoff SIGNOFF_ARGS=--record`` at 84ac0fe ran on a copy of
+the release 1.0 build: the stamps of every stage up to the global route were unchanged, so those stages were not
+run again. The lane's placement and the top's global placement ran, since the commits after 1.0 changed their
+scripts, and gave the same databases (the stamps of the stages after them, which hash their content, did not move);
+the lane's final stage wrote its GDS again without timestamps; and the top's route, ECO, grid and final stages were
+built. Both whole runs passed::
+
+   SIGNOFF PASS csi_mac_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS whistler_csi: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run wrote its figures to ``runs/signoff.csv``. The top's run, repeated on the same layout without ``--record``
+beside ``make handoff``, compared them and passed::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS whistler_csi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth run (layout of df375f7)
+     - sixth run (layout of 84ac0fe)
+   * - setup at SS
+     - +26.0 ps
+     - +21.7 ps
+   * - hold, worst corner
+     - +5.9 ps (SS; +7.7 at FF, +10.0 at TT)
+     - +4.2 ps (FF; +12.5 at SS, +12.8 at TT)
+   * - router violations, LVS shorts
+     - 0, 0
+     - 0, 0
+   * - clock slew at TT
+     - 28.3 ps
+     - 28.8 ps
+   * - clock skew (sign-off's, own registers)
+     - 62.2 ps
+     - 61.8 ps
+   * - IR drop
+     - 2.11% (13.3 mV)
+     - 2.06% (13.0 mV)
+   * - power on the workload
+     - 108.2 mW
+     - 108.2 mW
+   * - placed cells, cell area
+     - 88,729, 12,055 um2
+     - 88,692, 12,053 um2
+   * - wire length
+     - 941,956 um
+     - 941,553 um
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+Own checks on the same layout (``make -k checks`` within ``make signoff``, all passed):
+
+- Flat timing passes setup (+21.2 ps at SS), hold (+4.2 ps at FF in both modes, +12.1 ps at SS) and every lane
+  crossing in both modes. Core clock insertion is 348.1 ps at SS (277.0 at TT, 239.6 at FF) against 350, and skew
+  65.3 ps at SS (55.6 at TT, 51.4 at FF) against 80. The worst hold path runs from ``u_selector.root_y[10]``, whose
+  leaf is fed early from a feed tap on the trunk, to the scan input of ``u_selector.m1_low_q[13]`` below the root.
+- Layout: hold buffers 8.29% of the cell area, SLVT 2.74% of the cells, no pin moved, no top wire inside a lane on
+  M1 to M6.
+- Scan shift passes on 16 chains and 12,036 flops; the four-state simulation passes.
+
+``make handoff`` then wrote every view of this layout, passed its checks of the LEF, the GDS and the three Liberty
+views, found the pin order equal to the record, passed the flat timing of the delivered netlists, and wrote the
+per-macro clock table ``whistler_csi_macro_clock.rst`` again. CI passed on 84ac0fe beside these runs
+(``ci: 10 passed, 0 failed, 1541 s in steps, 1192 s wall``).

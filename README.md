@@ -9,55 +9,59 @@ as one hard block, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane
 
 ![Units of the top level: SRAM row, channels, lanes and the units around them](runs/whistler_csi_units.png)
 
-The design is **signed off** as **release 1.0**, commit 9da9eea, whose release run on 2026-12-26 built both levels
-from a clean checkout with an empty `build/`. There `make signoff` gave SIGNOFF PASS at both levels,
-`csi_mac_lane` and `whistler_csi`, with every one of the project's own checks passing, `make handoff` wrote and
-checked every hand-off view, and the release runs (`signoff run --release`) of both levels gave SIGNOFF PASS
-(`runs/release_1_0.rst`). The layout is that of the eleventh routing run (flow of df375f7), its databases rebuilt byte for byte,
-and every sign-off figure equals that of its fifth whole sign-off run, from which the table below is taken. Timing
-at the top rests on the SRAMs' typical-only views, so its slack, power and IR-drop figures are estimates.
+The design is **signed off**. Its layout is that of the twelfth routing run of the top (flow of commit 84ac0fe), on
+which `make signoff` at commit 84ac0fe gave SIGNOFF PASS at both levels, `csi_mac_lane` and `whistler_csi`, with
+every one of the project's own checks passing (`runs/top_signoff.rst`, sixth whole run). That run reused the
+stages up to the global route from a clean build of release 1.0, since their inputs had not changed, and built the
+route, ECO, grid and final stages again. Timing at the top rests on the SRAMs' typical-only views, so its slack,
+power and IR-drop figures are estimates.
 
-Commits after the release change no layout. Global placement takes half the time for the same database, the GDS
-carries no timestamps, CI runs the bench beside the flow, and the bench has a test-mode reset that catches one more
-mutant (`runs/README.rst`, `runs/top_mutants.rst`).
+Release 1.0 is commit 9da9eea, whose release run on 2026-12-26 built both levels from a clean checkout with an
+empty `build/`, gave SIGNOFF PASS at both levels with every own check passing, wrote and checked every hand-off
+view, and passed the release runs (`signoff run --release`) of both levels (`runs/release_1_0.rst`). Its layout is
+that of the eleventh routing run. Since then the top's detailed routing runs on gcells twice as wide, which halves
+the routing stages' memory (39.0 to 22.8 GB and 41.2 to 23.7 GB), and the ECO stage gives the core clock's root a
+stronger buffer, which takes core insertion at SS from 349.6 ps on 1.0 to 348.1 ps (`runs/top_routing.rst`,
+twelfth run). `make handoff` wrote and checked every hand-off view of this layout, but no release has been cut
+from it.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The top's figures are from its fifth whole sign-off run and the
-own checks on the layout of the flow of commit df375f7 (8 threads, built from a clean clone; `runs/top_signoff.rst`,
-`runs/top_routing.rst`, eleventh run), from the RTL of 0a37c4a. The release run of 1.0 at 9da9eea gave every one of
-these figures again (`runs/release_1_0.rst`).
+Figures come from the runs named in the last column. The top's figures are from its sixth whole sign-off run and the
+own checks on the layout of the flow of commit 84ac0fe (8 threads; `runs/top_signoff.rst`, `runs/top_routing.rst`,
+twelfth run), from the RTL of 0a37c4a. Release 1.0's own figures, on the layout of the eleventh run, are in
+`runs/release_1_0.rst` and in the fifth run's record.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| top, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run SIGNOFF PASS | `make signoff` at 6a54d3a, layout of df375f7 (`runs/top_signoff.rst`); release 1.0: `make signoff` and `signoff run --release` at 9da9eea (`runs/release_1_0.rst`) |
-| lane, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 27 passed | `make signoff` at 6a54d3a (`runs/lane_signoff.rst`, `runs/top_signoff.rst`); release 1.0 at 9da9eea (`runs/release_1_0.rst`) |
-| core clock, setup at SS | 1.25 ns | top +26.0 ps; lane +181.6 ps | `signoff`, layout of df375f7 |
-| hold, every corner | 0 | top +5.9 ps (SS), +7.7 ps (FF), +10.0 ps (TT) | `signoff`, layout of df375f7 |
-| clock insertion, core domain | 350 ps | 349.6 ps at SS, 277.3 ps at TT, 238.8 ps at FF, over 11,706 flops and 21 SRAM clock pins, lanes included | `make checks`, layout of df375f7 |
-| clock skew, core domain | 80 ps | 60.9 ps at SS, 52.2 ps at TT, 52.8 ps at FF | `make checks`, layout of df375f7 |
-| clock slew | 60 ps at TT | 28.3 ps | `signoff`, layout of df375f7 |
-| slew | 320 ps | pass at every corner | `signoff`, layout of df375f7 |
-| IR drop of the top | 2.5% | 2.11% (13.3 mV) | `signoff`, layout of df375f7 |
-| detailed route | no violation | 0 after seven passes; 0 after the ECO stage's route | flow of df375f7 (`runs/top_routing.rst`) |
-| DRC, LVS | no class beyond a stock block's; no short | pass; pass | `signoff`, layout of df375f7 |
-| top wires inside a lane | none on M1 to M6 | 0 (48 on the layout of 7e295ae) | `make checks`, layout of df375f7 |
-| row update, SRS saturated | 512 cycles (2 lanes) | 512 cycles | `signoff` bench, layout of df375f7 |
-| selection, worst subband | 4,000 cycles (2 lanes) | 2,673 cycles | `signoff` bench, layout of df375f7 |
-| read latency | 4 cycles | 3 cycles | `signoff` bench, layout of df375f7 |
+| top, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed with the record compared (29 in the run that wrote it) | `make signoff` and `signoff run` at 84ac0fe (`runs/top_signoff.rst`, sixth run); release 1.0: `make signoff` and `signoff run --release` at 9da9eea (`runs/release_1_0.rst`) |
+| lane, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 passed with --record (27 with the record compared at 6a54d3a); release run SIGNOFF PASS, 27 passed | `make signoff` at 84ac0fe (`runs/top_signoff.rst`, sixth run; `runs/lane_signoff.rst`); release 1.0 at 9da9eea (`runs/release_1_0.rst`) |
+| core clock, setup at SS | 1.25 ns | top +21.7 ps; lane +181.6 ps | `signoff`, layout of 84ac0fe |
+| hold, every corner | 0 | top +4.2 ps (FF), +12.5 ps (SS), +12.8 ps (TT) | `signoff`, layout of 84ac0fe |
+| clock insertion, core domain | 350 ps | 348.1 ps at SS, 277.0 ps at TT, 239.6 ps at FF, over 11,706 flops and 21 SRAM clock pins, lanes included | `make checks`, layout of 84ac0fe |
+| clock skew, core domain | 80 ps | 65.3 ps at SS, 55.6 ps at TT, 51.4 ps at FF | `make checks`, layout of 84ac0fe |
+| clock slew | 60 ps at TT | 28.8 ps | `signoff`, layout of 84ac0fe |
+| slew | 320 ps | pass at every corner | `signoff`, layout of 84ac0fe |
+| IR drop of the top | 2.5% | 2.06% (13.0 mV) | `signoff`, layout of 84ac0fe |
+| detailed route | no violation | 0 after six passes; 0 after the ECO stage's route | flow of 84ac0fe (`runs/top_routing.rst`, twelfth run) |
+| DRC, LVS | no class beyond a stock block's; no short | pass; pass | `signoff`, layout of 84ac0fe |
+| top wires inside a lane | none on M1 to M6 | 0 (48 on the layout of 7e295ae) | `make checks`, layout of 84ac0fe |
+| row update, SRS saturated | 512 cycles (2 lanes) | 512 cycles | `signoff` bench, layout of 84ac0fe |
+| selection, worst subband | 4,000 cycles (2 lanes) | 2,673 cycles | `signoff` bench, layout of 84ac0fe |
+| read latency | 4 cycles | 3 cycles | `signoff` bench, layout of 84ac0fe |
 | selector step loop | 14 cycles | 4 cycles (assertion in the RTL) | bench |
-| cells | 150,000 top, 20,000 lane | 74,793 top without lanes and 10,193 a lane at synthesis; 88,729 top cells in the final layout | `signoff` size, layout of df375f7 |
-| die area | 62,400 to 62,410 um2 | 62,409 um2 (305.748 x 204.120 um), core 303.588 x 201.960 um | `signoff` goals, layout of df375f7 |
-| starting utilization | 53% | 53.0% of a 61,313 um2 core | `make checks`, layout of df375f7 |
-| pin order | the pin-order record | no pin changed | `make checks`, layout of df375f7 |
-| hold-buffer area, SLVT share | 10%, 32% | 8.31%, 2.74% of cells | `make checks`, layout of df375f7 |
-| power | none | 108.2 mW on the workload (each lane with its own bench's 3.23 mW) | `signoff`, layout of df375f7 |
-| scan shift | every chain | 16 chains, 12,036 flops, pass | `make checks`, layout of df375f7 |
-| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20); 90% (18 of 20) control with the bench of 2587670 | `signoff`, layout of df375f7; `signoff --only mutants` at 2587670's tree (`runs/top_mutants.rst`) |
+| cells | 150,000 top, 20,000 lane | 74,793 top without lanes and 10,193 a lane at synthesis; 88,692 top cells in the final layout | `signoff` size, layout of 84ac0fe |
+| die area | 62,400 to 62,410 um2 | 62,409 um2 (305.748 x 204.120 um), core 303.588 x 201.960 um | `signoff` goals, layout of 84ac0fe |
+| starting utilization | 53% | 53.0% of a 61,313 um2 core | `make checks`, layout of 84ac0fe |
+| pin order | the pin-order record | no pin changed | `make checks`, layout of 84ac0fe |
+| hold-buffer area, SLVT share | 10%, 32% | 8.29%, 2.74% of cells | `make checks`, layout of 84ac0fe |
+| power | none | 108.2 mW on the workload (each lane with its own bench's 3.23 mW) | `signoff`, layout of 84ac0fe |
+| scan shift | every chain | 16 chains, 12,036 flops, pass | `make checks`, layout of 84ac0fe |
+| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 90% (18 of 20) | `signoff`, layout of 84ac0fe (`runs/top_mutants.rst`) |
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) by its own bench, now its design bench | `signoff --release`, configuration of 048073d (`runs/lane_mutants.rst`) |
-| coverage | 90% lines and branches | 99.71% lines, 99.30% branches | `signoff`, layout of df375f7 |
-| four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, layout of df375f7; CI |
-| CI time | 20 minutes | 14 minutes (825 s wall, 10 steps) alone on cc9a2fb; 19 minutes (1,126 s) beside the release's sign-off runs on 84b9e8c | `.ci/run` |
+| coverage | 90% lines and branches | 99.71% lines, 99.65% branches | `signoff`, layout of 84ac0fe |
+| four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, layout of 84ac0fe; CI |
+| CI time | 20 minutes | 14 minutes (825 s wall, 10 steps) alone on cc9a2fb; 20 minutes (1,192 s wall) on 84ac0fe beside the sixth sign-off run | `.ci/run` |
 
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
 
@@ -78,18 +82,20 @@ Done:
   floorplan takes the frozen outline, raises the lanes 14 um above the SRAM row and caps the cell density over each
   channel mouth. The top has its own clock tree, a global-route stage with repair, a detailed route that runs until
   no violation is left, a scripted ECO stage on the extracted route whose database the grid and final stages read,
-  and the final stage with GDS. The lane's abstract obstructs its whole outline.
+  and the final stage with GDS. The lane's abstract obstructs its whole outline. The top's detailed router works on
+  gcells twice as wide as the global route's, which keeps both routing stages under 24 GB, and the ECO stage gives
+  the core clock's root a BUFx16f.
 - Hand-off views (`make handoff`, `flow/handoff.mk`): merged GDS, netlists, the top's LEF abstract and Liberty
   views (one corner a session, no driving cell on the clocks), SPEF, SDC by mode, the pin-order record compared
   with `doc/pin_order.csv`, the per-macro clock table and a manifest, each view checked by a script that has
   refused broken copies.
-- Whole sign-off runs of both levels at SIGNOFF PASS on the layout of df375f7 within one `make signoff`, with the
-  own checks passing, and release runs of both levels at SIGNOFF PASS (`runs/top_signoff.rst`, fifth run;
-  `runs/lane_signoff.rst`).
+- Whole sign-off runs of both levels at SIGNOFF PASS on the layout of 84ac0fe within one `make signoff`, with the
+  own checks passing (`runs/top_signoff.rst`, sixth run), and before that on the layout of df375f7 with release
+  runs of both levels at SIGNOFF PASS (fifth run; `runs/lane_signoff.rst`).
 - Release 1.0 (commit 9da9eea, 2026-12-26): from a clean checkout, `make signoff` gave SIGNOFF PASS at both levels
   with every own check passing, `make handoff` wrote and checked every view, and both release runs gave SIGNOFF
   PASS. Every database from the floorplan to the final stage equals the fifth run's byte for byte, and every figure
-  of the table above was given again (`runs/release_1_0.rst`).
+  of that run was given again (`runs/release_1_0.rst`).
 - The project's own checks, which `make signoff` runs after the sign-off command and each of which has refused
   broken inputs (`make selftest`, `runs/own_checks.rst`): flat timing across both levels with insertion, skew and
   the per-macro clock table (`scripts/flat_timing.py`), hold-buffer area, SLVT share, utilization, pin order,
@@ -98,24 +104,28 @@ Done:
 - CI (`.ci/run`, which runs `make ci`) counts the steps that it ran and passed and gives the wall time; the bench
   runs beside the flow. It passed on a clean clone with an empty HOME on commit cc9a2fb (`ci: 10 passed, 0 failed,
   1095 s in steps, 825 s wall`, with nothing else running), on 84b9e8c (1,126 s wall, beside the release's sign-off
-  runs) and on 13951b8 (904 s wall, beside the release's detailed route). Later commits change only records and this
-  README.
+  runs), on 13951b8 (904 s wall, beside the release's detailed route) and on 84ac0fe (`ci: 10 passed, 0 failed,
+  1541 s in steps, 1192 s wall`, beside the sixth sign-off run). Later commits change only records and this README.
 - Global placement frees the supply pins while the placer runs, which took the top's stage from 509 to 224 s with
   the same database, and the GDS is written without timestamps, so that the same layout gives the same file
   (`runs/README.rst`).
+- Routing memory: the detailed router keeps every worker of a checkerboard colour until the colour is done, about a
+  thousand workers on the global route's 0.57 um gcells. On gcells twice as wide the route stage peaked at 22.8 GB
+  (39.0 before) and the ECO stage at 23.7 GB (41.2), of this machine's 47 GB, with the route clean after six passes
+  (`runs/README.rst`, `runs/top_routing.rst`).
 
 Open:
-- Clock insertion: 349.6 ps at SS against 350 ps, with 0.4 ps to spare. The latest sinks are free selector and
-  read-port registers, whose clock passes three tree levels placed in the 3.9 um gap between the raised lanes
-  (`runs/top_signoff.rst`, fifth run). A trial that closed the gap to the tree builder kept 1.5 ps of its 5 ps
-  through the clock-tree stage, for 257 more hold buffers, so the tree is not yet built around the lanes
-  (`runs/top_clock_tree.rst`).
-- Memory: detailed routing peaks at 39.0 GB and the ECO's route at 41.2 GB on 8 threads, of this machine's 47 GB.
-  Neither the thread count (4, 8 and 12 tried) nor the allocator sets it. It grows with the share of the first pass
-  that is routed, what holds it was not traced, no option of `detailed_route` bounds it, and routing the top in
-  parts has not been tried (`runs/README.rst`).
+- Clock insertion: 348.1 ps at SS against 350 ps, with 1.9 ps to spare, after the ECO stage's stronger root took
+  4.2 ps off. About 100 ps of it go on the trunk from the west-edge port to the root, and the latest sinks are
+  selector registers whose clock passes three tree levels in the 3.9 um gap between the raised lanes. A trial that
+  closed the gap to the tree builder kept 1.5 ps of its 5 ps through the clock-tree stage, for 257 more hold
+  buffers, so the tree is not yet built around the lanes (`runs/top_clock_tree.rst`).
+- Hold at FF is +4.2 ps, from a leaf that a feed tap on the trunk clocks early to a scan input below the root.
+- The layout of 84ac0fe has not been built from a clean checkout: its sign-off run kept the stages up to the global
+  route from the release 1.0 build, whose inputs were unchanged. The last clean-checkout `make signoff` is release
+  1.0's.
 - The SDC sets no clock-path transition limit, so the flow does not repair clock slew; sign-off's clock check
-  passes (28.3 ps).
+  passes (28.8 ps).
 - Scan: 16 chains stitched by place, 15 in the core domain of 776 to 830 flops and the ring domain's of 330 flops;
   they are not balanced further.
 - Mutants: the top's survivors 2, 20, 97 and 105 and the lane's survivor 16 have no test. By the RTL and the output
