@@ -61,7 +61,7 @@ twelfth run), from the RTL of 0a37c4a. Release 1.0's own figures, on the layout 
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) by its own bench, now its design bench | `signoff --release`, configuration of 048073d (`runs/lane_mutants.rst`) |
 | coverage | 90% lines and branches | 99.71% lines, 99.65% branches | `signoff`, layout of 84ac0fe |
 | four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, layout of 84ac0fe; CI |
-| CI time | 20 minutes | 14 minutes (825 s wall, 10 steps) alone on cc9a2fb; 20 minutes (1,192 s wall) on 84ac0fe beside the sixth sign-off run | `.ci/run` |
+| CI time | 20 minutes | 14 minutes (827 s wall, 10 steps) alone on d6090fb; 20 minutes (1,192 s wall) on 84ac0fe beside the sixth sign-off run | `.ci/run` |
 
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
 
@@ -104,8 +104,9 @@ Done:
 - CI (`.ci/run`, which runs `make ci`) counts the steps that it ran and passed and gives the wall time; the bench
   runs beside the flow. It passed on a clean clone with an empty HOME on commit cc9a2fb (`ci: 10 passed, 0 failed,
   1095 s in steps, 825 s wall`, with nothing else running), on 84b9e8c (1,126 s wall, beside the release's sign-off
-  runs), on 13951b8 (904 s wall, beside the release's detailed route) and on 84ac0fe (`ci: 10 passed, 0 failed,
-  1541 s in steps, 1192 s wall`, beside the sixth sign-off run). Later commits change only records and this README.
+  runs), on 13951b8 (904 s wall, beside the release's detailed route), on 84ac0fe (`ci: 10 passed, 0 failed,
+  1541 s in steps, 1192 s wall`, beside the sixth sign-off run) and on d6090fb (`ci: 10 passed, 0 failed, 1094 s in
+  steps, 827 s wall`, alone). Later commits change only this README.
 - Global placement frees the supply pins while the placer runs, which took the top's stage from 509 to 224 s with
   the same database, and the GDS is written without timestamps, so that the same layout gives the same file
   (`runs/README.rst`).
