@@ -7,21 +7,16 @@ per carrier. Every copy is the same layout, and the copies share nothing but wha
 notes give what the SoC must provide around a copy and what the hand-off views contain. Port behaviour is given in
 the interface specification, and the design itself in the specification.
 
-Figures below come from the layout of the eleventh routing run of the top (flow of commit df375f7, recorded in
-``runs/top_routing.rst``), read from the fifth whole sign-off run of the top and from ``make handoff`` on that
-layout, unless another run is named. Both levels' whole sign-off runs end SIGNOFF PASS on it, and the project's own
-checks (``make checks``) pass. Detailed routing ended with no violation after the lanes were moved 14 um further north
-(50 um above the SRAM row), each channel mouth was given a placement density ceiling of 50%, and the lane's abstract
-was made to obstruct its whole outline.
+Figures below come from the layout of the twelfth routing run of the top (flow of commit 84ac0fe, recorded in
+``runs/top_routing.rst``), read from the seventh whole sign-off run of the top (``make signoff`` from a clean
+checkout of commit 92fa8a0) and from ``make handoff`` on that layout, unless another run is named. Both levels' whole
+sign-off runs end SIGNOFF PASS on it, and the project's own checks (``make checks``) pass. Detailed routing ends with
+no violation with the lanes 50 um above the SRAM row, a placement density ceiling of 50% over each channel mouth and
+the lane's abstract obstructing its whole outline; the top's detailed router works on gcells twice as wide as the
+global route's, and the ECO stage gives the core clock's root a BUFx16f.
 
-The views are delivered as release 1.0, commit 9da9eea. Its release run built both levels again from a clean
-checkout on 2026-12-26, gave the same layout databases byte for byte and the same sign-off figures, and wrote the views with
-``make handoff`` (``runs/release_1_0.rst``).
-
-The flow after 1.0 routes the top on wider gcells and gives the core clock's root a stronger buffer, so a build of
-a later commit gives another layout (``runs/top_routing.rst``, twelfth run). That layout is signed off, with core
-insertion 348.1 ps at SS against the 349.6 ps below, but no release has been cut from it. The figures and views in
-these notes are release 1.0's.
+Release 1.0 (commit 9da9eea, ``runs/release_1_0.rst``) delivered the eleventh routing run's layout, with core
+insertion 349.6 ps at SS against 348.1 ps here; its views and figures differ from those below.
 
 Instantiation
 -------------
@@ -89,21 +84,21 @@ wrote from it.
      - TT
      - FF
    * - ``core_clk``, latest flop or SRAM clock pin from the port
-     - 349.6 ps
-     - 277.3 ps
-     - 238.8 ps
+     - 348.1 ps
+     - 277.0 ps
+     - 239.6 ps
    * - ``core_clk``, skew over the flops and SRAM clock pins
-     - 60.9 ps
-     - 52.2 ps
-     - 52.8 ps
+     - 65.3 ps
+     - 55.6 ps
+     - 51.4 ps
    * - ``core_clk``, clock-tree path in the Liberty view, early and late
-     - 270.2, 343.2 ps
-     - 212.5, 273.4 ps
-     - 178.1, 236.3 ps
+     - 265.1, 341.8 ps
+     - 209.5, 273.2 ps
+     - 179.0, 237.2 ps
    * - ``ring_clk``, clock-tree path in the Liberty view, early and late
-     - 76.0, 143.3 ps
-     - 59.7, 111.7 ps
-     - 51.0, 94.6 ps
+     - 75.3, 142.1 ps
+     - 59.1, 110.8 ps
+     - 50.4, 93.8 ps
 
 The port budgets below are measured from the clock edge as it reaches the register nearest the mean clock arrival of
 the block's registers. The SoC's flops on the other side of an interface must therefore be clocked as late as the
@@ -282,9 +277,9 @@ these places for the figure to hold.
      - 28.08, 127.08, 229.08 um
 
 The specification allows 3% of static drop on each rail and shares it out as 2.5% for the top and 0.5% inside each
-lane, since the two drops add. Sign-off measured 2.11% (13.3 mV at 0.63 V, on VSS) at the top and 0.23% in the lane
-(``runs/lane_signoff.rst``). The top's figure takes the bump points as ideal sources, so the drop in the bumps, the
-package and the SoC's own distribution is not in it and needs a budget of its own.
+lane, since the two drops add. Sign-off measured 2.06% (13.0 mV at 0.63 V, on VDD; 2.02% on VSS) at the top and 0.23%
+in the lane (``runs/lane_signoff.rst``). The top's figure takes the bump points as ideal sources, so the drop in the
+bumps, the package and the SoC's own distribution is not in it and needs a budget of its own.
 
 The power figures that sign-off used are:
 
@@ -406,16 +401,16 @@ work tree had changes.
    * - ``doc/whistler_csi_macro_clock.rst``
      - the project's flat timing of the delivered netlists with both levels' parasitics, in functional mode at SS
        and FF. ``make handoff`` also writes it to ``runs/whistler_csi_macro_clock.rst``, which holds the table of
-       the latest layout so handed off (now the twelfth routing run's, not release 1.0's).
+       the latest layout so handed off (the twelfth routing run's).
      - Every net is annotated, setup and hold are met, also across the lanes' boundaries, and the core clock's
        insertion and skew are within 350 and 80 ps.
 
 The constraints are in ps and fF, the units of the kit's views, and name the port budgets' reference registers
-(``u_result_tx.g_record[26].record_q[32]`` for ``core_clk`` and ``u_ring_node.buffer[20]`` for ``ring_clk`` on
+(``u_result_tx.g_record[10].record_q[10]`` for ``core_clk`` and ``u_ring_node.buffer[20]`` for ``ring_clk`` on
 the recorded layout). They were written with the three corners loaded together, so their reference registers can
 differ from those that sign-off's own sessions choose, and port slacks by a few ps. On the recorded layout they give
-+27.3 ps of setup and +6.1 ps of hold in functional mode in ``make handoff``'s endpoint report, where sign-off gives
-+26.0 and +5.9 ps. In OpenSTA the shift constraints leave every register behind a clock gate untimed, because a gate
++22.6 ps of setup and +4.2 ps of hold in functional mode in ``make handoff``'s endpoint report, where sign-off gives
++21.7 and +4.2 ps. In OpenSTA the shift constraints leave every register behind a clock gate untimed, because a gate
 whose test enable is held at 1 passes no clock edge there. The project's flat timing frees ``test_mode`` in shift
 mode for that reason, and sign-off times those registers.
 
@@ -440,11 +435,12 @@ therefore not seen the memories, and the real macros must be merged before the l
 Open items
 ----------
 
-* Margins: setup +26.0 ps at SS and hold +5.9 ps at SS (+7.7 ps at FF) in sign-off, hold +4.1 ps at FF in the flat
-  timing on a path out of ``u_lane[1]``, and the core clock's latest sink 0.4 ps inside the 350 ps limit.
+* Margins: setup +21.7 ps at SS and hold +4.2 ps at FF (+12.5 ps at SS) in sign-off, hold +4.2 ps at FF in the flat
+  timing on a scan-input path inside the selector (``u_selector.root_y[10]`` to ``u_selector.m1_low_q[13]``), and
+  the core clock's latest sink 1.9 ps inside the 350 ps limit.
 * Capture: only functional use and scan shift are constrained. Capture with ``test_mode`` high and ``scan_en`` low is
   neither constrained nor timed, so the clock rate at which it works is not known.
 * Clock slew: the constraints set no transition limit on clock paths, so the flow does not repair clock slew.
-  Sign-off's clock slew check passes (28.3 ps against 60 ps at TT).
+  Sign-off's clock slew check passes (28.8 ps against 60 ps at TT).
 * The views come from the recorded layout. A new layout needs ``make views-lane final-top`` and then
   ``make handoff``, and the figures in these notes must be read again from its runs.

@@ -192,6 +192,16 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 0
      - 61,313 (12,053)
+   * - top, clean checkout of ``92fa8a0``: ``make signoff`` from an empty ``build/`` (the twelfth routing run's
+       layout built again)
+     - ``top_signoff.rst`` (seventh run), stage times below
+     - GDS; whole sign-off runs and own checks: SIGNOFF PASS, all passed
+     - +21.7
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 61,313 (12,053)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
@@ -293,6 +303,56 @@ incremental route at 41.0 GB, against 46.8 GB on 12 threads. Most of that memory
 (about 36 GB within its first 15 minutes at either thread count), so the thread count is not its main cause; the
 cause is not traced, and both stages stay close to this machine's 47 GB. A sign-off or CI run beside them swapped
 on the tenth run; here a CI run beside detailed routing did not.
+
+Stage times and peak memory of the clean build of 92fa8a0
+---------------------------------------------------------
+
+The seventh whole sign-off run's build, from a clean clone of commit 92fa8a0 with ``make signoff`` (each stage on the
+thread count of its settings, 8 throughout), from ``logs/times.txt``: wall seconds and the peak resident memory of
+the stage's tool. Each stage ran once, but the ECO stage, whose first run stopped on DRT-1231 (net2016, at the scan
+enable of ``u_tracker.g_queue[1].word[76]``) after about 8.5 minutes and was run again with that net's wire taken
+up; its row gives the second run. Every database equals the sixth run's build byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane (s, GB)
+     - top (s, GB)
+   * - synthesis
+     - 10, 0.2
+     - 66, 0.9
+   * - floorplan (scan swap, core, macros, pins, grid)
+     - 24, 0.7
+     - 99, 2.0
+   * - global placement and chain stitch
+     - 25, 0.9
+     - 188, 2.0
+   * - repair and detailed placement
+     - 15, 0.7
+     - 61, 1.5
+   * - clock tree (lane: tree and repair; top: tree, then repair)
+     - 22, 0.8
+     - 169 and 348, 2.2
+   * - global route and repair
+     - within routing
+     - 1,825, 3.1
+   * - detailed routing
+     - 195, 5.6
+     - 3,717, 22.5 (six passes)
+   * - ECO (extraction, then repair and routing)
+     - none
+     - 77 and 1,284, 23.6 (first run about 510 s)
+   * - grid stage (M8 and M9)
+     - none
+     - 168, 3.2
+   * - final stage and GDS (lane: and three Liberty views)
+     - 39, 0.8
+     - 155, 3.0
+
+The top's stages took 8,157 s in all (2 h 16 min) and the ECO's first run about 510 s more; with the lane's
+stages, the sign-off runs and the own checks, ``make signoff`` took 3 h 06 min. The two routing stages peaked at
+22.5 and 23.6 GB, about half of the machine's 47 GB; every other stage stayed under 3.2 GB.
 
 Global placement without the supply pins
 ----------------------------------------

@@ -614,3 +614,62 @@ Own checks on the same layout (``make -k checks`` within ``make signoff``, all p
 views, found the pin order equal to the record, passed the flat timing of the delivered netlists, and wrote the
 per-macro clock table ``whistler_csi_macro_clock.rst`` again. CI passed on 84ac0fe beside these runs
 (``ci: 10 passed, 0 failed, 1541 s in steps, 1192 s wall``).
+
+Seventh whole run: clean checkout of 92fa8a0
+--------------------------------------------
+
+The sixth run's layout was built again from a clean clone of commit 92fa8a0 into an empty folder, with an empty
+``build/`` and an empty HOME, beside the lock folder. ``make signoff`` (2026-12-26 21:48 to 2026-12-27 00:54 UTC,
+3 h 06 min) built both levels from RTL to GDS on the thread counts of their settings, with the ECO stage, ran both
+whole sign-off runs and then ``make checks``, and ended with exit status 0::
+
+   SIGNOFF PASS csi_mac_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_row_update_cycles=512 bench_read_latency_cycles=3 bench_select_cycles=2673 synth_cells=74793 die_area_um2=62409 core_area_um2=61313 cell_area_um2=12053 wire_length_um=9.4155e+05 power_mw=108.23 period_ns=1.25 setup_slack_ns=0.021744 hold_slack_ns=0.004196 timed_endpoints=51250 exceptions=16 excepted_endpoints=608 max_delays_ns=1.25
+   SIGNOFF PASS whistler_csi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: PASS, 0 failures, reports in build/checks/timing
+   layout: csi_mac_lane: all passed, report in build/checks/layout_csi_mac_lane
+   layout: whistler_csi: all passed, report in build/checks/layout_whistler_csi
+   scan_shift: PASS 16 chains, 12036 flops, verilator and icarus
+   xprop_sim: PASS no control output unknown after reset
+
+With the lock folder in place, the check ``lock`` ran at both levels and passed, and both runs compared their
+figures with ``runs/signoff.csv`` (``record``: 15 of 15 on the lane, 18 of 18 on the top).
+
+Every database of the top from the floorplan to the final stage (``2_floorplan.odb`` to ``6_final.odb``, the
+ECO's ``5_1_eco.odb`` included), its synthesis netlist, final netlist, DEF and GDS, and the lane's final database,
+GDS, LEF and Liberty views equal those of the sixth run's build byte for byte. Of the figures in both levels'
+sign-off reports, all are equal to the sixth run's but the RTL simulation's wall time (12.1 s against 8.8 s on the
+top, 0.22 s against 0.16 s on the lane). The own checks' reports are equal apart from folder names. The figures of
+the sixth run, and of the README's table, therefore stand for this run:
+
+- Setup +21.7 ps at SS, hold +4.2 ps at FF (+12.5 ps at SS, +12.8 ps at TT), clock slew 28.8 ps at TT, IR drop
+  2.06%, power 108.2 mW on the workload, 12,053 um2 of cells, 941,553 um of wire; the lane +181.6 ps of setup.
+- Flat timing: core clock insertion 348.1 ps at SS (277.0 at TT, 239.6 at FF), skew 65.3 ps at SS (55.6, 51.4);
+  the worst hold path is still ``u_selector.root_y[10]`` to the scan input of ``u_selector.m1_low_q[13]``, +4.2 ps
+  at FF in both modes.
+- Layout: hold buffers 8.29% of the cell area, SLVT 2.74% of the cells, starting utilization 53.0%, no pin moved,
+  no top wire inside a lane.
+- Mutants 28 of 30 and 18 of 20 at the top, 29 of 30 and 20 of 20 at the lane; coverage 99.71% of lines and
+  99.65% of branches.
+
+On the same build, with the lock folder beside the clone, ``signoff run signoff/csi_mac_lane.toml --release -j 2``
+(00:44 to 00:52 UTC) and ``signoff run signoff/whistler_csi.toml --release -j 4`` (00:44 to 01:38 UTC, beside the
+own checks and ``make handoff``), each with its own ``--out``, ended::
+
+   PASS  mutants      2 of 2 items passed, 630 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS csi_mac_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+   PASS  mutants      2 of 2 items passed, 3106 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS whistler_csi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's mutants were 29 of 30 (20 of 20 in control logic) by its own bench, and the top's 28 of 30 (18 of 20),
+with the same survivors as before (lane 16; top 2, 20, 97 and 105).
+
+``make handoff`` (00:54 to 01:10 UTC) then wrote every view and passed its checks. Every view equals the sixth run's
+but the SPEF files, whose date line differs, and the manifest, which names the commit. The per-macro clock table
+equals the committed ``whistler_csi_macro_clock.rst``.
+
+Stage times and peak memory of this build are in the run table's record (``README.rst``).

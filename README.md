@@ -9,58 +9,59 @@ as one hard block, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane
 
 ![Units of the top level: SRAM row, channels, lanes and the units around them](runs/whistler_csi_units.png)
 
-The design is **signed off**. Its layout is that of the twelfth routing run of the top (flow of commit 84ac0fe), on
-which `make signoff` at commit 84ac0fe gave SIGNOFF PASS at both levels, `csi_mac_lane` and `whistler_csi`, with
-every one of the project's own checks passing (`runs/top_signoff.rst`, sixth whole run). That run reused the
-stages up to the global route from a clean build of release 1.0, since their inputs had not changed, and built the
-route, ECO, grid and final stages again. Timing at the top rests on the SRAMs' typical-only views, so its slack,
-power and IR-drop figures are estimates.
+The design is **signed off**. Its layout is that of the twelfth routing run of the top (flow of commit 84ac0fe).
+`make signoff` from a clean checkout of commit 92fa8a0, with an empty `build/`, built both levels from RTL to GDS
+with the ECO stage, gave SIGNOFF PASS at both levels, `csi_mac_lane` and `whistler_csi`, and passed every one of the
+project's own checks (`runs/top_signoff.rst`, seventh whole run); every database equals that of the sixth run, which
+first signed this layout off, byte for byte. `make handoff` then wrote and checked every hand-off view of it. Timing
+at the top rests on the SRAMs' typical-only views, so its slack, power and IR-drop figures are estimates.
 
-Release 1.0 is commit 9da9eea, whose release run on 2026-12-26 built both levels from a clean checkout with an
-empty `build/`, gave SIGNOFF PASS at both levels with every own check passing, wrote and checked every hand-off
-view, and passed the release runs (`signoff run --release`) of both levels (`runs/release_1_0.rst`). Its layout is
-that of the eleventh routing run. Since then the top's detailed routing runs on gcells twice as wide, which halves
-the routing stages' memory (39.0 to 22.8 GB and 41.2 to 23.7 GB), and the ECO stage gives the core clock's root a
-stronger buffer, which takes core insertion at SS from 349.6 ps on 1.0 to 348.1 ps (`runs/top_routing.rst`,
-twelfth run). `make handoff` wrote and checked every hand-off view of this layout, but no release has been cut
-from it.
+Release 1.0 is commit 9da9eea, whose release run on 2026-12-26 built both levels from a clean checkout, gave
+SIGNOFF PASS at both levels with every own check passing, wrote and checked every hand-off view, and passed the
+release runs (`signoff run --release`) of both levels (`runs/release_1_0.rst`). Its layout is that of the eleventh
+routing run. Since then the top's detailed routing runs on gcells twice as wide, which halves the routing stages'
+memory (39.0 to 22.8 GB and 41.2 to 23.7 GB), and the ECO stage gives the core clock's root a stronger buffer, which
+takes core insertion at SS from 349.6 ps on 1.0 to 348.1 ps (`runs/top_routing.rst`, twelfth run). The integration
+notes (`doc/integration.rst`) now give the figures of this later layout; no release has yet been cut from it.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The top's figures are from its sixth whole sign-off run and the
-own checks on the layout of the flow of commit 84ac0fe (8 threads; `runs/top_signoff.rst`, `runs/top_routing.rst`,
-twelfth run), from the RTL of 0a37c4a. Release 1.0's own figures, on the layout of the eleventh run, are in
-`runs/release_1_0.rst` and in the fifth run's record.
+Figures come from the runs named in the last column. The top's figures are from its seventh whole sign-off run:
+`make signoff` from a clean checkout of commit 92fa8a0 with an empty `build/`, which built the layout of the
+twelfth routing run (flow of 84ac0fe, 8 threads) again byte for byte and gave the sixth run's figures again, with the
+own checks (`runs/top_signoff.rst`, seventh run; `runs/top_routing.rst`, twelfth run), from the RTL of 0a37c4a.
+Release 1.0's own figures, on the layout of the eleventh run, are in `runs/release_1_0.rst` and in the fifth run's
+record.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| top, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed with the record compared (29 in the run that wrote it) | `make signoff` and `signoff run` at 84ac0fe (`runs/top_signoff.rst`, sixth run); release 1.0: `make signoff` and `signoff run --release` at 9da9eea (`runs/release_1_0.rst`) |
-| lane, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 passed with --record (27 with the record compared at 6a54d3a); release run SIGNOFF PASS, 27 passed | `make signoff` at 84ac0fe (`runs/top_signoff.rst`, sixth run; `runs/lane_signoff.rst`); release 1.0 at 9da9eea (`runs/release_1_0.rst`) |
-| core clock, setup at SS | 1.25 ns | top +21.7 ps; lane +181.6 ps | `signoff`, layout of 84ac0fe |
-| hold, every corner | 0 | top +4.2 ps (FF), +12.5 ps (SS), +12.8 ps (TT) | `signoff`, layout of 84ac0fe |
-| clock insertion, core domain | 350 ps | 348.1 ps at SS, 277.0 ps at TT, 239.6 ps at FF, over 11,706 flops and 21 SRAM clock pins, lanes included | `make checks`, layout of 84ac0fe |
-| clock skew, core domain | 80 ps | 65.3 ps at SS, 55.6 ps at TT, 51.4 ps at FF | `make checks`, layout of 84ac0fe |
-| clock slew | 60 ps at TT | 28.8 ps | `signoff`, layout of 84ac0fe |
-| slew | 320 ps | pass at every corner | `signoff`, layout of 84ac0fe |
-| IR drop of the top | 2.5% | 2.06% (13.0 mV) | `signoff`, layout of 84ac0fe |
-| detailed route | no violation | 0 after six passes; 0 after the ECO stage's route | flow of 84ac0fe (`runs/top_routing.rst`, twelfth run) |
-| DRC, LVS | no class beyond a stock block's; no short | pass; pass | `signoff`, layout of 84ac0fe |
-| top wires inside a lane | none on M1 to M6 | 0 (48 on the layout of 7e295ae) | `make checks`, layout of 84ac0fe |
-| row update, SRS saturated | 512 cycles (2 lanes) | 512 cycles | `signoff` bench, layout of 84ac0fe |
-| selection, worst subband | 4,000 cycles (2 lanes) | 2,673 cycles | `signoff` bench, layout of 84ac0fe |
-| read latency | 4 cycles | 3 cycles | `signoff` bench, layout of 84ac0fe |
+| top, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed with the record compared | `make signoff` from a clean checkout of 92fa8a0 (`runs/top_signoff.rst`, seventh run); release 1.0: `make signoff` and `signoff run --release` at 9da9eea (`runs/release_1_0.rst`) |
+| lane, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 passed with the record compared; release run SIGNOFF PASS, 27 passed | `make signoff` from a clean checkout of 92fa8a0 (`runs/top_signoff.rst`, seventh run; `runs/lane_signoff.rst`); release 1.0 at 9da9eea (`runs/release_1_0.rst`) |
+| core clock, setup at SS | 1.25 ns | top +21.7 ps; lane +181.6 ps | `signoff`, clean build of 92fa8a0 |
+| hold, every corner | 0 | top +4.2 ps (FF), +12.5 ps (SS), +12.8 ps (TT) | `signoff`, clean build of 92fa8a0 |
+| clock insertion, core domain | 350 ps | 348.1 ps at SS, 277.0 ps at TT, 239.6 ps at FF, over 11,706 flops and 21 SRAM clock pins, lanes included | `make checks`, clean build of 92fa8a0 |
+| clock skew, core domain | 80 ps | 65.3 ps at SS, 55.6 ps at TT, 51.4 ps at FF | `make checks`, clean build of 92fa8a0 |
+| clock slew | 60 ps at TT | 28.8 ps | `signoff`, clean build of 92fa8a0 |
+| slew | 320 ps | pass at every corner | `signoff`, clean build of 92fa8a0 |
+| IR drop of the top | 2.5% | 2.06% (13.0 mV) | `signoff`, clean build of 92fa8a0 |
+| detailed route | no violation | 0 after six passes; 0 after the ECO stage's route | clean build of 92fa8a0 (`runs/README.rst`; `runs/top_routing.rst`, twelfth run) |
+| DRC, LVS | no class beyond a stock block's; no short | pass; pass | `signoff`, clean build of 92fa8a0 |
+| top wires inside a lane | none on M1 to M6 | 0 (48 on the layout of 7e295ae) | `make checks`, clean build of 92fa8a0 |
+| row update, SRS saturated | 512 cycles (2 lanes) | 512 cycles | `signoff` bench, clean build of 92fa8a0 |
+| selection, worst subband | 4,000 cycles (2 lanes) | 2,673 cycles | `signoff` bench, clean build of 92fa8a0 |
+| read latency | 4 cycles | 3 cycles | `signoff` bench, clean build of 92fa8a0 |
 | selector step loop | 14 cycles | 4 cycles (assertion in the RTL) | bench |
-| cells | 150,000 top, 20,000 lane | 74,793 top without lanes and 10,193 a lane at synthesis; 88,692 top cells in the final layout | `signoff` size, layout of 84ac0fe |
-| die area | 62,400 to 62,410 um2 | 62,409 um2 (305.748 x 204.120 um), core 303.588 x 201.960 um | `signoff` goals, layout of 84ac0fe |
-| starting utilization | 53% | 53.0% of a 61,313 um2 core | `make checks`, layout of 84ac0fe |
-| pin order | the pin-order record | no pin changed | `make checks`, layout of 84ac0fe |
-| hold-buffer area, SLVT share | 10%, 32% | 8.29%, 2.74% of cells | `make checks`, layout of 84ac0fe |
-| power | none | 108.2 mW on the workload (each lane with its own bench's 3.23 mW) | `signoff`, layout of 84ac0fe |
-| scan shift | every chain | 16 chains, 12,036 flops, pass | `make checks`, layout of 84ac0fe |
-| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 90% (18 of 20) | `signoff`, layout of 84ac0fe (`runs/top_mutants.rst`) |
+| cells | 150,000 top, 20,000 lane | 74,793 top without lanes and 10,193 a lane at synthesis; 88,692 top cells in the final layout | `signoff` size, clean build of 92fa8a0 |
+| die area | 62,400 to 62,410 um2 | 62,409 um2 (305.748 x 204.120 um), core 303.588 x 201.960 um | `signoff` goals, clean build of 92fa8a0 |
+| starting utilization | 53% | 53.0% of a 61,313 um2 core | `make checks`, clean build of 92fa8a0 |
+| pin order | the pin-order record | no pin changed | `make checks`, clean build of 92fa8a0 |
+| hold-buffer area, SLVT share | 10%, 32% | 8.29%, 2.74% of cells | `make checks`, clean build of 92fa8a0 |
+| power | none | 108.2 mW on the workload (each lane with its own bench's 3.23 mW) | `signoff`, clean build of 92fa8a0 |
+| scan shift | every chain | 16 chains, 12,036 flops, pass | `make checks`, clean build of 92fa8a0 |
+| mutants, top | 85% all, 70% control | 93.3% (28 of 30), 90% (18 of 20) | `signoff`, clean build of 92fa8a0 (`runs/top_mutants.rst`) |
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) by its own bench, now its design bench | `signoff --release`, configuration of 048073d (`runs/lane_mutants.rst`) |
-| coverage | 90% lines and branches | 99.71% lines, 99.65% branches | `signoff`, layout of 84ac0fe |
-| four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, layout of 84ac0fe; CI |
+| coverage | 90% lines and branches | 99.71% lines, 99.65% branches | `signoff`, clean build of 92fa8a0 |
+| four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, clean build of 92fa8a0; CI |
 | CI time | 20 minutes | 14 minutes (827 s wall, 10 steps) alone on d6090fb; 20 minutes (1,192 s wall) on 84ac0fe beside the sixth sign-off run | `.ci/run` |
 
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
@@ -89,9 +90,12 @@ Done:
   views (one corner a session, no driving cell on the clocks), SPEF, SDC by mode, the pin-order record compared
   with `doc/pin_order.csv`, the per-macro clock table and a manifest, each view checked by a script that has
   refused broken copies.
-- Whole sign-off runs of both levels at SIGNOFF PASS on the layout of 84ac0fe within one `make signoff`, with the
-  own checks passing (`runs/top_signoff.rst`, sixth run), and before that on the layout of df375f7 with release
-  runs of both levels at SIGNOFF PASS (fifth run; `runs/lane_signoff.rst`).
+- Whole sign-off runs of both levels at SIGNOFF PASS on the layout of 84ac0fe within one `make signoff` from a
+  clean checkout of 92fa8a0 (2026-12-26 21:48 to 2026-12-27 00:54 UTC), with every own check passing and every
+  database equal to the sixth run's byte for byte (`runs/top_signoff.rst`, seventh run; stage times and peak memory
+  in `runs/README.rst`). `signoff run --release` of both levels passed on that build (SIGNOFF PASS, 27 passed at the
+  lane and 30 at the top; mutants 29 of 30 and 20 of 20 at the lane, 28 of 30 and 18 of 20 at the top). Before that, SIGNOFF PASS on the layout of df375f7 with release runs
+  of both levels (fifth run; `runs/lane_signoff.rst`).
 - Release 1.0 (commit 9da9eea, 2026-12-26): from a clean checkout, `make signoff` gave SIGNOFF PASS at both levels
   with every own check passing, `make handoff` wrote and checked every view, and both release runs gave SIGNOFF
   PASS. Every database from the floorplan to the final stage equals the fifth run's byte for byte, and every figure
@@ -122,9 +126,6 @@ Open:
   closed the gap to the tree builder kept 1.5 ps of its 5 ps through the clock-tree stage, for 257 more hold
   buffers, so the tree is not yet built around the lanes (`runs/top_clock_tree.rst`).
 - Hold at FF is +4.2 ps, from a leaf that a feed tap on the trunk clocks early to a scan input below the root.
-- The layout of 84ac0fe has not been built from a clean checkout: its sign-off run kept the stages up to the global
-  route from the release 1.0 build, whose inputs were unchanged. The last clean-checkout `make signoff` is release
-  1.0's.
 - The SDC sets no clock-path transition limit, so the flow does not repair clock slew; sign-off's clock check
   passes (28.8 ps).
 - Scan: 16 chains stitched by place, 15 in the core domain of 776 to 830 flops and the ring domain's of 330 flops;
