@@ -15,8 +15,11 @@ no violation with the lanes 50 um above the SRAM row, a placement density ceilin
 the lane's abstract obstructing its whole outline; the top's detailed router works on gcells twice as wide as the
 global route's, and the ECO stage gives the core clock's root a BUFx16f.
 
-Release 1.0 (commit 9da9eea, ``runs/release_1_0.rst``) delivered the eleventh routing run's layout, with core
-insertion 349.6 ps at SS against 348.1 ps here; its views and figures differ from those below.
+The views are delivered as release 1.1, commit db1c6a7, whose release run (``runs/release_1_1.rst``) is that build:
+``make signoff`` and the release runs of both levels gave SIGNOFF PASS at that commit, and ``make handoff`` on that
+build wrote the views (at 92fa8a0; at db1c6a7 it found them up to date). Release 1.0 (commit 9da9eea,
+``runs/release_1_0.rst``) delivered the eleventh routing run's layout, with core insertion 349.6 ps at SS against
+348.1 ps here, and is superseded; its views and figures differ from those below.
 
 Instantiation
 -------------

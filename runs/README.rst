@@ -202,6 +202,15 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 0
      - 61,313 (12,053)
+   * - top, release 1.1: that build at ``db1c6a7``, ``make signoff``, ``make handoff`` and release runs
+     - ``release_1_1.rst``
+     - GDS and hand-off views; whole sign-off and release runs: SIGNOFF PASS
+     - +21.7
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 61,313 (12,053)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.

@@ -16,13 +16,15 @@ project's own checks (`runs/top_signoff.rst`, seventh whole run); every database
 first signed this layout off, byte for byte. `make handoff` then wrote and checked every hand-off view of it. Timing
 at the top rests on the SRAMs' typical-only views, so its slack, power and IR-drop figures are estimates.
 
-Release 1.0 is commit 9da9eea, whose release run on 2026-12-26 built both levels from a clean checkout, gave
-SIGNOFF PASS at both levels with every own check passing, wrote and checked every hand-off view, and passed the
-release runs (`signoff run --release`) of both levels (`runs/release_1_0.rst`). Its layout is that of the eleventh
-routing run. Since then the top's detailed routing runs on gcells twice as wide, which halves the routing stages'
-memory (39.0 to 22.8 GB and 41.2 to 23.7 GB), and the ECO stage gives the core clock's root a stronger buffer, which
-takes core insertion at SS from 349.6 ps on 1.0 to 348.1 ps (`runs/top_routing.rst`, twelfth run). The integration
-notes (`doc/integration.rst`) now give the figures of this later layout; no release has yet been cut from it.
+Release 1.1 is commit db1c6a7, the delivered release, with this layout. Its release run is the clean build of
+92fa8a0, whose later commit db1c6a7 changes only records and notes: at db1c6a7 no stage ran again, `make signoff`
+gave SIGNOFF PASS at both levels with every own check passing, `make handoff` found every view up to date and
+wrote its manifest, and the release runs (`signoff run --release`) of both levels gave SIGNOFF PASS
+(`runs/release_1_1.rst`). Against release 1.0 (commit 9da9eea, the eleventh routing run's layout,
+`runs/release_1_0.rst`), the top's detailed routing runs on gcells twice as wide, which halves the routing stages'
+memory (39.0 to 22.5 GB and 41.2 to 23.6 GB), and the ECO stage gives the core clock's root a stronger buffer, which
+takes core insertion at SS from 349.6 ps to 348.1 ps (`runs/top_routing.rst`, twelfth run). The integration notes
+(`doc/integration.rst`) give release 1.1's figures.
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ record.
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) by its own bench, now its design bench | `signoff --release`, configuration of 048073d (`runs/lane_mutants.rst`) |
 | coverage | 90% lines and branches | 99.71% lines, 99.65% branches | `signoff`, clean build of 92fa8a0 |
 | four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, clean build of 92fa8a0; CI |
-| CI time | 20 minutes | 14 minutes (827 s wall, 10 steps) alone on d6090fb; 20 minutes (1,192 s wall) on 84ac0fe beside the sixth sign-off run | `.ci/run` |
+| CI time | 20 minutes | 14 minutes (827 s wall, 10 steps) alone on d6090fb; 26 minutes (1,533 s wall) on db1c6a7 beside the release 1.1 sign-off runs | `.ci/run` |
 
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
 
@@ -96,6 +98,10 @@ Done:
   in `runs/README.rst`). `signoff run --release` of both levels passed on that build (SIGNOFF PASS, 27 passed at the
   lane and 30 at the top; mutants 29 of 30 and 20 of 20 at the lane, 28 of 30 and 18 of 20 at the top). Before that, SIGNOFF PASS on the layout of df375f7 with release runs
   of both levels (fifth run; `runs/lane_signoff.rst`).
+- Release 1.1 (commit db1c6a7, 2026-12-27): the clean build of 92fa8a0 fast-forwarded to db1c6a7, which changes
+  only records and notes; `make signoff` there gave SIGNOFF PASS at both levels with every own check passing,
+  `make handoff` found every view up to date and wrote its manifest, and both release runs gave SIGNOFF PASS
+  (`runs/release_1_1.rst`).
 - Release 1.0 (commit 9da9eea, 2026-12-26): from a clean checkout, `make signoff` gave SIGNOFF PASS at both levels
   with every own check passing, `make handoff` wrote and checked every view, and both release runs gave SIGNOFF
   PASS. Every database from the floorplan to the final stage equals the fifth run's byte for byte, and every figure
@@ -109,8 +115,9 @@ Done:
   runs beside the flow. It passed on a clean clone with an empty HOME on commit cc9a2fb (`ci: 10 passed, 0 failed,
   1095 s in steps, 825 s wall`, with nothing else running), on 84b9e8c (1,126 s wall, beside the release's sign-off
   runs), on 13951b8 (904 s wall, beside the release's detailed route), on 84ac0fe (`ci: 10 passed, 0 failed,
-  1541 s in steps, 1192 s wall`, beside the sixth sign-off run) and on d6090fb (`ci: 10 passed, 0 failed, 1094 s in
-  steps, 827 s wall`, alone). Later commits change only this README.
+  1541 s in steps, 1192 s wall`, beside the sixth sign-off run) on d6090fb (`ci: 10 passed, 0 failed, 1094 s in
+  steps, 827 s wall`, alone) and on db1c6a7 (`ci: 10 passed, 0 failed, 1974 s in steps, 1533 s wall`, beside the
+  release 1.1 sign-off and release runs).
 - Global placement frees the supply pins while the placer runs, which took the top's stage from 509 to 224 s with
   the same database, and the GDS is written without timestamps, so that the same layout gives the same file
   (`runs/README.rst`).
