@@ -64,7 +64,7 @@ record.
 | mutants, lane | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) by its own bench, now its design bench | `signoff --release`, configuration of 048073d (`runs/lane_mutants.rst`) |
 | coverage | 90% lines and branches | 99.71% lines, 99.65% branches | `signoff`, clean build of 92fa8a0 |
 | four-state simulation | no control output unknown after reset | none unknown over 4,000 core cycles | `make checks`, clean build of 92fa8a0; CI |
-| CI time | 20 minutes | 14 minutes (827 s wall, 10 steps) alone on d6090fb; 26 minutes (1,533 s wall) on db1c6a7 beside the release 1.1 sign-off runs | `.ci/run` |
+| CI time | 20 minutes | 17 minutes (1,013 s wall, 10 steps) alone on 4c0e736; 14 minutes (827 s) alone on d6090fb; 26 minutes (1,533 s) on db1c6a7 beside the release 1.1 sign-off runs | `.ci/run` |
 
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
 
@@ -115,9 +115,10 @@ Done:
   runs beside the flow. It passed on a clean clone with an empty HOME on commit cc9a2fb (`ci: 10 passed, 0 failed,
   1095 s in steps, 825 s wall`, with nothing else running), on 84b9e8c (1,126 s wall, beside the release's sign-off
   runs), on 13951b8 (904 s wall, beside the release's detailed route), on 84ac0fe (`ci: 10 passed, 0 failed,
-  1541 s in steps, 1192 s wall`, beside the sixth sign-off run) on d6090fb (`ci: 10 passed, 0 failed, 1094 s in
-  steps, 827 s wall`, alone) and on db1c6a7 (`ci: 10 passed, 0 failed, 1974 s in steps, 1533 s wall`, beside the
-  release 1.1 sign-off and release runs).
+  1541 s in steps, 1192 s wall`, beside the sixth sign-off run), on d6090fb (`ci: 10 passed, 0 failed, 1094 s in
+  steps, 827 s wall`, alone) on db1c6a7 (`ci: 10 passed, 0 failed, 1974 s in steps, 1533 s wall`, beside the
+  release 1.1 sign-off and release runs) and on 4c0e736 (`ci: 10 passed, 0 failed, 1282 s in steps, 1013 s wall`,
+  alone). Later commits change only this README.
 - Global placement frees the supply pins while the placer runs, which took the top's stage from 509 to 224 s with
   the same database, and the GDS is written without timestamps, so that the same layout gives the same file
   (`runs/README.rst`).
@@ -133,6 +134,11 @@ Open:
   closed the gap to the tree builder kept 1.5 ps of its 5 ps through the clock-tree stage, for 257 more hold
   buffers, so the tree is not yet built around the lanes (`runs/top_clock_tree.rst`).
 - Hold at FF is +4.2 ps, from a leaf that a feed tap on the trunk clocks early to a scan input below the root.
+- The ECO stage's first run stops on DRT-1231 (a scan-enable pin without access point, net2016) after about
+  8.5 minutes, and the stage runs again with that net's wire taken up; the cause of the missing access point is not
+  traced.
+- CI took 1,533 s wall on db1c6a7 beside the release's sign-off runs, over the 20-minute aim; alone it took
+  1,013 s on 4c0e736 and 827 s on d6090fb.
 - The SDC sets no clock-path transition limit, so the flow does not repair clock slew; sign-off's clock check
   passes (28.8 ps).
 - Scan: 16 chains stitched by place, 15 in the core domain of 776 to 830 flops and the ring domain's of 330 flops;
