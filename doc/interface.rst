@@ -255,8 +255,18 @@ Layer ``k`` is a header beat followed by ``ceil((k + 1) / 4)`` factor beats. The
      - subband
    * - ``[122:118]``
      - layer count, 0 to 16
-   * - ``[117:0]``
+   * - ``[117:102]``
+     - selection number
+   * - ``[101:0]``
      - zero
+
+The selection number is the count of selections whose subband 7 summary beat has been taken since the last core
+reset, as it stands in the cycle in which the beat is offered, and it wraps at 65,536. Selections are therefore
+numbered 0, 1, 2 and on in the order of their select beats, and all 8 summaries of a selection carry the same number,
+also when the next selection's first summary is offered in the cycle right after the handshake of the last one. A
+core reset restarts the numbering at 0, and a ring reset alone leaves it as it is. ``select_count`` counts the same
+handshakes, but the ring's copy lags by up to a status transfer, so the two agree only while the block is quiet.
+Release 1.2 carries the field, and release 1.1 sends zero in these bits.
 
 ``res_valid`` is low during reset. While ``res_ready`` is low the beat is held unchanged, and the selection stalls
 once both factor banks hold unsent results.

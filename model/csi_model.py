@@ -280,11 +280,11 @@ def header_beat(subband, k, layer):
             | layer["se"] << 102 | layer["sm"] << 86)
 
 
-def summary_beat(subband, count):
-    return 3 << 126 | subband << 123 | count << 118
+def summary_beat(subband, count, number=0):
+    return 3 << 126 | subband << 123 | count << 118 | number << 102
 
 
-def result_beats(subband, layers):
+def result_beats(subband, layers, number=0):
     beats = []
     for k, layer in enumerate(layers):
         beats.append((header_beat(subband, k, layer), False))
@@ -294,7 +294,7 @@ def result_beats(subband, layers):
             for j, (re, im) in enumerate(row[start:start + 4]):
                 data |= pack_entry(re, im) << (32 * j)
             beats.append((data, False))
-    beats.append((summary_beat(subband, len(layers)), True))
+    beats.append((summary_beat(subband, len(layers), number), True))
     return beats
 
 
@@ -328,12 +328,19 @@ def little(values):
 
 # BLOCK AT TRANSACTION LEVEL
 
+RELEASES = ("1.1", "1.2")
+NUMBER_MASK = 0xFFFF
+
+
 class CsiModel:
 
     build_frame = staticmethod(build_frame)
     parse_frame = staticmethod(parse_frame)
 
-    def __init__(self):
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release!r}, expected one of {', '.join(RELEASES)}")
+        self.release = release
         self.registers = list(RESET_BYTES)
         self.beats = []
         self.selections = []
@@ -397,16 +404,20 @@ class CsiModel:
         # Vectors behind the select beat are committed only after that, so the Gram of the current store
         # is the Gram the selection reads.
         cfg = self.config()
+
+        # Selections finish in the order of their select beats, so the number of this one is the count of those
+        # finished before it. Release 1.1 sends zero in its place.
+        number = self.select_count if self.release == "1.2" else 0
         produced = []
         subbands = []
         for s in range(SUBBANDS):
             vectors = self.store[s]
             layers = select_subband([norm_value(h) for h in vectors], gram_matrix(vectors), cfg)
             subbands.append(layers)
-            produced += result_beats(s, layers)
+            produced += result_beats(s, layers, number)
         self.selections.append(subbands)
         self.beats += produced
-        self.select_count = (self.select_count + 1) & 0xFFFF
+        self.select_count = (self.select_count + 1) & NUMBER_MASK
         return produced
 
     # channel read port and result stream

@@ -645,3 +645,123 @@ def test_ring_reset_keeps_core(model):
     model.ring_reset()
     assert model.config() == Config()
     assert model.vector(2, 2) == vector and model.broken_count == 1
+
+
+# SELECTION NUMBER
+
+def summaries(beats):
+    return [(data >> 123 & 7, data >> 118 & 31, data >> 102 & 0xFFFF) for data, last in beats if last]
+
+
+def numbers(beats):
+    return [number for _, _, number in summaries(beats)]
+
+
+@pytest.fixture
+def release_12():
+    return CsiModel(release="1.2")
+
+
+def test_unknown_release_rejected():
+    with pytest.raises(ValueError):
+        CsiModel(release="1.3")
+
+
+def test_release_11_sends_zero():
+    model = CsiModel(release="1.1")
+    for _ in range(3):
+        beats = select(model)
+    assert numbers(model.results()) == [0] * 24
+    assert all(data & ((1 << 118) - 1) == 0 for data, last in beats if last)
+
+
+def test_releases_differ_only_in_number():
+    rnd = random.Random(71)
+    models = [CsiModel(release="1.1"), CsiModel(release="1.2")]
+    vectors = [(random_vector(rnd), user, subband) for subband in (0, 5, 7) for user in range(0, 32, 5)]
+    for model in models:
+        for vector, user, subband in vectors:
+            send_vector(model, vector, user, subband)
+        for _ in range(3):
+            select(model)
+    old, new = models[0].results(), models[1].results()
+    field = 0xFFFF << 102
+    assert len(old) == len(new)
+    assert [(data, last) for data, last in new if not last] == [(data, last) for data, last in old if not last]
+    assert [(data & ~field, last) for data, last in new if last] == [(data, last) for data, last in old if last]
+    assert all(data & ((1 << 102) - 1) == 0 for data, last in new if last)
+    assert numbers(new) == [n for n in range(3) for _ in range(8)]
+
+
+def test_numbering_in_order(release_12):
+    rnd = random.Random(73)
+    for user in range(6):
+        send_vector(release_12, random_vector(rnd), user, 7)
+    for n in range(4):
+        beats = select(release_12)
+        assert summaries(beats) == [(s, 6 if s == 7 else 0, n) for s in range(8)]
+    assert release_12.select_count == 4
+    assert release_12.ring_read(0x12, 2) == [4, 0]
+
+
+def test_numbering_back_to_back(release_12):
+    # The next selection's subband 0 has no layers, so its summary follows the last summary of the one before.
+    rnd = random.Random(79)
+    for user in range(8):
+        send_vector(release_12, random_vector(rnd), user, 7)
+    first = select(release_12)
+    release_12.ring_write(0x01, [0])
+    second = select(release_12)
+    assert summaries(first)[-1] == (7, 8, 0) and not first[-2][1]
+    assert summaries(second) == [(s, 0, 1) for s in range(8)]
+    assert len(second) == 8
+
+
+def test_core_reset_restarts_numbering(release_12):
+    for _ in range(3):
+        select(release_12)
+    release_12.core_reset()
+    assert release_12.ring_read(0x12, 2) == [0, 0]
+    assert numbers(select(release_12)) == [0] * 8
+    assert numbers(select(release_12)) == [1] * 8
+
+
+def test_core_reset_after_cut_frame(release_12):
+    # The model sends a selection whole; a frame cut by the reset leaves its number behind, not a count.
+    rnd = random.Random(83)
+    for user in range(4):
+        send_vector(release_12, random_vector(rnd), user, 0)
+    select(release_12)
+    cut = select(release_12)
+    release_12.core_reset()
+    assert numbers(cut) == [1] * 8
+    for user in range(4):
+        send_vector(release_12, random_vector(rnd), user, 0)
+    assert numbers(select(release_12)) == [0] * 8
+
+
+def test_ring_reset_keeps_numbering(release_12):
+    select(release_12)
+    release_12.ring_write(0x01, [2])
+    release_12.ring_reset()
+    assert release_12.config().layer_limit == 16
+    assert numbers(select(release_12)) == [1] * 8
+    assert release_12.ring_read(0x12, 2) == [2, 0]
+
+
+def test_numbering_wraps(release_12):
+    release_12.select_count = 0xFFFE
+    assert numbers(select(release_12)) == [0xFFFE] * 8
+    assert numbers(select(release_12)) == [0xFFFF] * 8
+    assert release_12.ring_read(0x12, 2) == [0, 0]
+    assert numbers(select(release_12)) == [0] * 8
+    assert release_12.ring_read(0x12, 2) == [1, 0]
+
+
+def test_select_count_agrees_with_last_number(release_12):
+    rnd = random.Random(89)
+    for n in range(5):
+        send_vector(release_12, random_vector(rnd), n, n)
+        last = numbers(select(release_12))[-1]
+        count = release_12.ring_read(0x12, 2)
+        assert count[0] | count[1] << 8 == last + 1
