@@ -298,15 +298,17 @@ power-sources: $(TOP_DIR)/5_2_grid.odb
 
 # SIGNOFF
 # Every level is rebuilt from its sources, the lane first, since the top
-# reads its views. The project's own checks run even when a sign-off run
+# reads its views, and then release 1.2's ECO on the top's final database.
+# The project's own checks run on both top layouts even when a sign-off run
 # fails, and make fails if any of them did. After a change that moves the
 # recorded figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: views-lane final-top
+signoff: views-lane final-top final-top-eco1
 	status=0; \
 	signoff run signoff/$(LANE).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks checks-eco1 || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -365,3 +367,4 @@ stage-top:
 	$(TOP_ENV) $(if $(STAGE_SETTINGS),SETTINGS=$(STAGE_SETTINGS)) INPUT=$(INPUT) \
 	  flow/run.sh $(TOP_DIR)/logs/$(notdir $(basename $(SCRIPT))).log $(OPENROAD) $(SCRIPT)
 include flow/handoff.mk
+include flow/eco1.mk

@@ -233,3 +233,54 @@ Second reading
      - The breaking beat is not part of the dropped vector. A select beat starts its selection, and a beat with a new
        user or subband is beat 0 of the next vector.
      - ``broken``
+
+Release 1.2 change
+------------------
+
+The selection number of release 1.2 changes the released RTL, bench and layout, so it was reviewed in the same way.
+The change was read against the released RTL, the floorplan and the sign-off rules, and cases were worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``select_count`` moves two edges after the handshake of the last summary, because it counts the registered
+       ``select_done``. If the first selection's subband 7 summary is taken at edge t while the next selection's
+       subband 0, with no layers, is already pending, that summary is offered in cycle t+1. A field wired from
+       ``select_count`` would read 0, 1, 1, 1, 1, 1, 1, 1 over the second selection's summaries.
+     - serious
+     - The number is the count of selections whose subband 7 summary has been taken, as it stands in the cycle in
+       which the beat is offered. A counter of its own in the result stream advances on ``select_done``, and the
+       field adds ``select_done`` to it, so a summary offered in cycle t+1 already counts the selection just ended.
+       ``select_count`` is not used.
+     - the back-to-back case in release 1.2's ``select`` run (cases in ``tests/cases/eco1``), and the bench's
+       assertion that the number equals ``select_count`` while the block is quiet
+   * - E2
+     - Writing the committed cases again from a model with the field breaks release 1.1's bench (the second select
+       beat of ``select`` would expect 1 where the released RTL sends 0), and leaving them as they are fails the
+       stale-case check.
+     - serious
+     - The model gives both behaviours by release. Release 1.1's cases stay byte for byte in ``tests/cases``, and
+       release 1.2's are written by the same generator into ``tests/cases/eco1``.
+     - ``python3 tests/gen_cases.py --check`` in CI, over both folders
+   * - E3
+     - Every DRT-1231 stop recorded for release 1.1's ECO stage fell on a net that the stage had not taken up, so
+       taking up the nets of the new cells alone does not make the release 1.2 ECO stage route in one run.
+     - serious
+     - The release 1.2 stage refills only the rows that it touches, in place of removing and refilling fillers over
+       the whole die, which is one candidate cause. It takes up the wires of the cells beside each new or resized
+       cell before its first route, and keeps the rerun with the named nets taken up as the fallback.
+     - the release 1.2 ECO stage's log and its run record
+   * - E4
+     - The result stream's data registers, the flops nearest the field, are clocked through gates that are closed in
+       the cycle of the handshake, so a counter on their leaf never counts.
+     - serious
+     - The 16 new flops go on ungated ``core_clk`` leaves of the result stream's state registers, a few to a leaf.
+     - release 1.2's bench, gate-level simulation and the equivalence check's clock items in the
+       ``whistler_csi-eco1`` sign-off run

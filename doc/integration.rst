@@ -420,6 +420,15 @@ mode for that reason, and sign-off times those registers.
 The SRAMs' LEF and Liberty views are the kit's, and they are not copied into the hand-off. The lane's own abstract and
 Liberty views stay in the flow's folder, since the block's views already contain the lanes.
 
+Release 1.2 adds the selection number to the result stream's summary beats as an ECO on this layout. Its top is still
+the module ``whistler_csi``, with the same ports, pins, pin order and outline, and the lane is unchanged. After release
+1.1's views, ``make handoff`` runs ``make handoff-eco1``, which writes the ECO'd top's views into ``build/handoff_eco1``
+from the ECO stage's final database (``build/flow/whistler_csi_eco1``) and the lane's final stage. That folder holds
+the files of the table above under the same names, each made and checked by the same rule, and its manifest names the
+ECO stage's databases as its inputs. Its macro clock table is also written to
+``runs/whistler_csi_eco1_macro_clock.rst``, while ``runs/whistler_csi_macro_clock.rst`` keeps release 1.1's. The
+figures in these notes are those of release 1.1.
+
 Estimates
 ---------
 

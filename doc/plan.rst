@@ -483,6 +483,64 @@ Changed after freeze:
   state registers keep their written encoding. Ports and pin order are unchanged; the bench, coverage and mutant
   runs give the same results as before.
 
+Release 1.2
+-----------
+
+Release 1.2 puts a 16-bit selection number in bits ``[117:102]`` of every summary beat. It counts the selections
+whose subband 7 summary has been taken since the last core reset, and the interface specification (section Result
+stream) gives its exact rule. Release 1.1 (commit db1c6a7) does not carry the field. It is the only functional change
+in release 1.2, and it is made as an ECO on release 1.1's routed database.
+
+Change as an ECO
+~~~~~~~~~~~~~~~~
+
+Release 1.1 is signed off and handed over, so its sources and its database must stay reproducible. We make the change
+as follows:
+
+* The released RTL, which is locked, the bench, the committed cases in ``tests/cases`` and the flow scripts are left
+  as released, and ``make signoff`` still rebuilds release 1.1 from them.
+* The RTL change is the patch ``eco/eco1/rtl.patch`` and the bench change is ``eco/eco1/bench.patch``.
+  ``make eco-sources`` applies both to copies under ``build/eco1``.
+* The model gives both behaviours, chosen by release. Release 1.2's cases are written by the same generator into
+  ``tests/cases/eco1``, and the stale-case check compares both folders with the model.
+* The ECO stage (``make eco-top-eco1``) starts from release 1.1's final database. It inserts the new cells, places
+  them in free sites near their loads without moving a released cell, routes incrementally, and extracts and repairs
+  only what it touched.
+* Release 1.2 has its own sign-off configuration, ``whistler_csi-eco1``. It takes the locked limits of the top, and
+  adds a ``[frozen]`` table and its own goals for the cells added, removed, resized and moved and for the nets
+  rerouted.
+
+The ECO's figures are in its record in ``runs/``.
+
+Selection number
+~~~~~~~~~~~~~~~~
+
+A new unit in ``csi_result_tx``, ``csi_selection_number``, holds a 16-bit counter and decodes the field. The counter
+advances on the registered ``select_done`` flag, one edge after the handshake of subband 7's summary, as the core's
+``select_count`` does. In the cycle between that handshake and the counter's edge, ``select_done`` is high, and the
+field adds it to the count. The next selection's first summary, which can be loaded in exactly that cycle, therefore
+carries the new number. Both terms come from flops, so the field needs nothing from ``res_ready``.
+
+The field is the count (with ``select_done`` added) while the next beat loaded is a summary, and zero otherwise. It is decoded from the result
+stream's state registers alone (``state``, ``kind``, the pending layer count of the send bank, ``beat``, ``layer`` and
+``layers``), without ``res_ready``. The release's worst setup path runs from ``res_ready`` to
+``u_result_tx.data_high[48]``, with +21.2 ps at SS in release 1.1's flat timing, and that bit lies inside the field.
+``res_ready`` chooses between holding and advancing the beat, so the field is ORed into the beat's value instead of
+passing through that choice. In the netlist each bit's term joins an input of the last gate ahead of the data register
+that ``res_ready`` does not reach, so the path is not lengthened.
+
+The decode can also be set in cycles in which no summary is loaded, for example in ``IDLE`` with nothing pending,
+or on the last factor beat of the last layer while ``res_ready`` is low. The data registers' clock gates are closed in
+those cycles, so the registers hold the same values as if the field were added only when a summary is loaded.
+
+New flops
+~~~~~~~~~
+
+The counter adds 16 scan flops. The data registers, which sit nearest the field, are clocked through gates that are
+closed in the cycle of the handshake, so a counter on their leaf would never count. The new flops are therefore
+spread over the ungated ``core_clk`` leaves of the result stream's state registers, two to a leaf, and join the scan
+chain of the core domain that runs through ``u_result_tx.state[1]``, just ahead of that register.
+
 Budgets
 -------
 

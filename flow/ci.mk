@@ -1,6 +1,7 @@
 # CI
-# Each step stops the run when it fails. The model's tests, the committed cases and the four-state simulation come
-# first. The bench with coverage and mutants then runs beside the flow, which takes the lane through its views (the
+# Each step stops the run when it fails. The model's tests, the committed cases, the four-state simulation and release
+# 1.2's patched sources, its four-state simulation and its proof come first. The bench of each release with coverage
+# and mutants, one after the other, then runs beside the flow, which takes the lane through its views (the
 # top's floorplan reads them) and the top through global placement. The early runs judge the constraints on the placed
 # lane and the globally placed top, and the floorplan check holds both to the plan. scripts/ci_step.sh times each step,
 # records whether it passed, and prints the count and the wall time at the end or at the first step that fails.
@@ -15,6 +16,9 @@ ci:
 	$(CI_STEP) model python3 -m pytest -q model
 	$(CI_STEP) cases python3 tests/gen_cases.py --check
 	$(CI_STEP) xprop $(MAKE) check-xprop
+	$(CI_STEP) eco-sources $(MAKE) eco-sources
+	$(CI_STEP) eco-xprop $(MAKE) check-xprop-eco1
+	$(CI_STEP) eco-proof $(MAKE) eco-proof
 	$(MAKE) -j2 ci-bench ci-flow || { $(CI_STEP) end; exit 1; }
 	$(CI_STEP) lane-early $(CI_SIGNOFF) signoff/csi_mac_lane.toml --early build/flow/csi_mac_lane/3_place.odb --out $(CI_DIR)/csi_mac_lane.early
 	$(CI_STEP) top-early $(CI_SIGNOFF) signoff/whistler_csi.toml --early build/flow/whistler_csi/3_gpl.odb --out $(CI_DIR)/whistler_csi.early
@@ -26,6 +30,8 @@ ci:
 # bench and 8 threads for the flow's stages.
 ci-bench:
 	$(CI_STEP) bench $(CI_SIGNOFF) signoff/whistler_csi.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/whistler_csi.bench
+	$(CI_STEP) eco-bench $(CI_SIGNOFF) signoff/whistler_csi_eco1.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/whistler_csi_eco1.bench
 
 ci-flow:
 	$(CI_STEP) lane-flow $(MAKE) place-lane views-lane

@@ -4,7 +4,14 @@
 # from the layout that sign-off judged: run make views-lane final-top first
 # for a new layout. Each view is checked as it is written. Every session takes
 # HANDOFF_THREADS threads, so run it without -j to keep to that count.
+#
+# The same rules write the ECO'd top's views in a make of its own, which gives
+# HANDOFF_DIR, HANDOFF_TOP_DIR, HANDOFF_CLOCK_RECORD and HANDOFF_TITLE on its
+# command line, so that they override the release's values below.
 HANDOFF_DIR := build/handoff
+HANDOFF_TOP_DIR := $(TOP_DIR)
+HANDOFF_CLOCK_RECORD := runs/$(TOP)_macro_clock.rst
+HANDOFF_TITLE :=
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS := 4
@@ -15,11 +22,14 @@ HANDOFF_OPENROAD := openroad -no_init -exit -threads $(HANDOFF_THREADS)
 # Fails when a view was not written or is empty.
 handoff_need = for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/manifest.txt
+# Final-stage folder of a level, by design name
+handoff_level = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
+
+.PHONY: handoff handoff-eco1
+handoff: $(HANDOFF_DIR)/manifest.txt .WAIT handoff-eco1
 
 # INPUTS
-HANDOFF_INPUTS := $(foreach level,$(TOP_DIR) $(LANE_DIR),$(addprefix $(level)/6_final.,odb def v spef gds)) \
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_TOP_DIR) $(LANE_DIR),$(addprefix $(level)/6_final.,odb def v spef gds)) \
   $(LANE_DIR)/$(LANE).lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_DIR)/$(LANE)_$(corner).lib)
 HANDOFF_SOURCES := $(foreach level,$(TOP) $(LANE),constraints/$(level).sdc \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) flow/settings/$(TOP).pins doc/pin_order.csv
@@ -28,7 +38,7 @@ $(HANDOFF_DIR)/inputs.sum: FORCE
 	@$(STAMP) $@ $(HANDOFF_INPUTS) $(HANDOFF_SOURCES) flow/handoff.mk -- "$(TOOLS)"
 
 # NETLISTS AND ABSTRACT
-handoff_layout = THREADS=$(HANDOFF_THREADS) DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) VERILOG_DIR=$(HANDOFF_DIR)/verilog \
+handoff_layout = THREADS=$(HANDOFF_THREADS) DESIGN=$(1) LEVEL_DIR=$(call handoff_level,$(1)) VERILOG_DIR=$(HANDOFF_DIR)/verilog \
   CLOCK_PORTS="$(2)" LEF_OUT=$(3)
 
 $(HANDOFF_DIR)/verilog/$(LANE).v $(HANDOFF_DIR)/verilog/$(LANE).pg.v &: $(HANDOFF_DIR)/inputs.sum scripts/handoff_layout.tcl
@@ -49,7 +59,7 @@ $(HANDOFF_DIR)/lef/$(TOP).lef: $(HANDOFF_WORK)/$(TOP).raw.lef $(HANDOFF_DIR)/ver
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/handoff_lef.py $< $@
 	$(PYTHON_EXE) scripts/handoff_check_lef.py $@ --netlist $(HANDOFF_DIR)/verilog/$(TOP).v \
-	  --def $(TOP_DIR)/6_final.def --pin-plan flow/settings/$(TOP).pins --pin-record doc/pin_order.csv
+	  --def $(HANDOFF_TOP_DIR)/6_final.def --pin-plan flow/settings/$(TOP).pins --pin-record doc/pin_order.csv
 
 # GDS
 # The final stage has merged the lanes' GDS into the top's already. The copy
@@ -57,7 +67,7 @@ $(HANDOFF_DIR)/lef/$(TOP).lef: $(HANDOFF_WORK)/$(TOP).raw.lef $(HANDOFF_DIR)/ver
 $(HANDOFF_DIR)/gds/$(TOP).gds: $(HANDOFF_DIR)/inputs.sum $(HANDOFF_DIR)/lef/$(TOP).lef $(HANDOFF_DIR)/verilog/$(TOP).v \
   scripts/handoff_check_gds.py
 	@mkdir -p $(@D)
-	cp $(TOP_DIR)/6_final.gds $@
+	cp $(HANDOFF_TOP_DIR)/6_final.gds $@
 	$(PYTHON_EXE) scripts/handoff_check_gds.py $@ --netlist $(HANDOFF_DIR)/verilog/$(TOP).v \
 	  --lef $(HANDOFF_DIR)/lef/$(TOP).lef --block-lef $(LANE_DIR)/$(LANE).lef
 
@@ -68,7 +78,7 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(
 
 $(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_DIR)/inputs.sum scripts/handoff_liberty.tcl
 	@mkdir -p $(@D)
-	THREADS=$(HANDOFF_THREADS) VIEW_CORNER=$* DESIGN=$(TOP) LEVEL_DIR=$(TOP_DIR) SDC=constraints/$(TOP).func.sdc \
+	THREADS=$(HANDOFF_THREADS) VIEW_CORNER=$* DESIGN=$(TOP) LEVEL_DIR=$(HANDOFF_TOP_DIR) SDC=constraints/$(TOP).func.sdc \
 	  CLOCK_PORTS="core_clk ring_clk" $(HANDOFF_BLOCK_LIBS) OUT=$@ \
 	  flow/run.sh $(HANDOFF_LOGS)/liberty_$*.log $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl
 	$(call handoff_need,$@)
@@ -80,17 +90,16 @@ $(HANDOFF_WORK)/liberty.checked: $(HANDOFF_LIBS) $(HANDOFF_DIR)/verilog/$(TOP).v
 
 # PARASITICS
 # The kit's extraction rules hold one corner, so every corner gets the final
-# stage's one extraction of each level.
+# stage's one extraction of each level. The files are named by design, and
+# the ECO'd top's extraction names whistler_csi too.
 HANDOFF_SPEF := $(foreach level,$(TOP) $(LANE),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
+handoff_spef = grep -q "^\*DESIGN \"$(1)\"" $(call handoff_level,$(1))/6_final.spef || { echo "handoff: $(1) has no SPEF"; exit 1; }; \
+  for corner in $(HANDOFF_CORNERS); do cp $(call handoff_level,$(1))/6_final.spef $(HANDOFF_DIR)/spef/$(1)_$$corner.spef; done
 
 $(HANDOFF_SPEF) &: $(HANDOFF_DIR)/inputs.sum
 	@mkdir -p $(HANDOFF_DIR)/spef
-	for level in $(TOP) $(LANE); do \
-	  grep -q "^\*DESIGN \"$$level\"" $(BUILD)/$$level/6_final.spef || { echo "handoff: $$level has no SPEF"; exit 1; }; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(BUILD)/$$level/6_final.spef $(HANDOFF_DIR)/spef/$${level}_$$corner.spef; \
-	  done; \
-	done
+	$(call handoff_spef,$(TOP))
+	$(call handoff_spef,$(LANE))
 	$(call handoff_need,$(HANDOFF_SPEF))
 
 # CONSTRAINTS
@@ -99,7 +108,7 @@ $(HANDOFF_SPEF) &: $(HANDOFF_DIR)/inputs.sum
 # script of the project. A second session reads the written file, and every
 # endpoint must get the same worst slack as from the project's constraints.
 HANDOFF_SDC := $(foreach level,$(TOP) $(LANE),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).sdc))
-handoff_sdc = THREADS=$(HANDOFF_THREADS) CORNERS="$(HANDOFF_CORNERS)" LEVEL_DIR=$(BUILD)/$(1) \
+handoff_sdc = THREADS=$(HANDOFF_THREADS) CORNERS="$(HANDOFF_CORNERS)" LEVEL_DIR=$(call handoff_level,$(1)) \
   $(if $(filter $(TOP),$(1)),$(HANDOFF_BLOCK_LIBS),$(foreach corner,$(HANDOFF_CORNERS),$(corner)_BLOCK_LIBS=))
 
 $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/inputs.sum scripts/handoff_sdc.tcl
@@ -115,7 +124,7 @@ $(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_DIR)/inputs.sum scripts/handoff_sdc.tcl
 # PIN ORDER
 $(HANDOFF_DIR)/doc/pin_order.csv: $(HANDOFF_DIR)/inputs.sum scripts/pin_order.py
 	@mkdir -p $(@D)
-	flow/run.sh $(HANDOFF_LOGS)/pin_order.log $(HANDOFF_OPENROAD) -python scripts/pin_order.py $(TOP_DIR)/6_final.odb $@
+	flow/run.sh $(HANDOFF_LOGS)/pin_order.log $(HANDOFF_OPENROAD) -python scripts/pin_order.py $(HANDOFF_TOP_DIR)/6_final.odb $@
 	diff doc/pin_order.csv $@ || { echo "handoff: the final layout's pins differ from doc/pin_order.csv"; exit 1; }
 
 # MACRO CLOCK TABLE
@@ -125,11 +134,11 @@ $(HANDOFF_DIR)/doc/$(TOP)_macro_clock.rst: $(HANDOFF_DIR)/verilog/$(TOP).v $(HAN
   scripts/flat_timing.py scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/flat_timing.py --modes func --corners SS FF --table-corners SS FF \
-	  --netlist $(HANDOFF_DIR)/verilog/$(TOP).v --spef $(TOP_DIR)/6_final.spef \
+	  --netlist $(HANDOFF_DIR)/verilog/$(TOP).v --spef $(HANDOFF_TOP_DIR)/6_final.spef \
 	  --blocks $(LANE)=$(HANDOFF_DIR)/verilog/$(LANE).v,$(LANE_DIR)/6_final.spef \
 	  --threads $(HANDOFF_THREADS) --out $(HANDOFF_WORK)/timing
 	cp $(HANDOFF_WORK)/timing/macro_clock.rst $@
-	cp $@ runs/$(TOP)_macro_clock.rst
+	cp $@ $(HANDOFF_CLOCK_RECORD)
 
 # MANIFEST
 HANDOFF_VIEWS := $(HANDOFF_DIR)/gds/$(TOP).gds $(HANDOFF_DIR)/lef/$(TOP).lef $(HANDOFF_WORK)/liberty.checked \
@@ -137,4 +146,14 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/gds/$(TOP).gds $(HANDOFF_DIR)/lef/$(TOP).lef $(H
   $(HANDOFF_DIR)/doc/$(TOP)_macro_clock.rst
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
-	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF_DIR) --inputs $(HANDOFF_INPUTS)
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF_DIR) --inputs $(HANDOFF_INPUTS)$(if $(HANDOFF_TITLE), --title "$(HANDOFF_TITLE)")
+
+# ECO HAND-OFF
+# The ECO'd top keeps the module name whistler_csi, so its views carry the
+# release's file names in a folder of their own. The lane is unchanged, and its
+# views are written again from its own final stage.
+handoff-eco1:
+	$(MAKE) --no-print-directory HANDOFF_DIR=build/handoff_eco1 HANDOFF_TOP_DIR=$(ECO_LEVEL_DIR) \
+	  HANDOFF_CLOCK_RECORD=runs/$(ECO_LEVEL)_macro_clock.rst \
+	  HANDOFF_TITLE="Whistler-CSI hand-off views of the ECO'd top, written by make handoff-eco1" \
+	  build/handoff_eco1/manifest.txt

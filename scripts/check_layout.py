@@ -113,8 +113,8 @@ def check_vt(block, cells):
 
 
 # FLOORPLAN AND PINS
-def check_floorplan(level, block, path, judge_pin_layers):
-    start = floorplan.open_block(os.path.join(os.path.dirname(path), "2_floorplan.odb"))
+def check_floorplan(level, block, path, judge_pin_layers, start_path=None):
+    start = floorplan.open_block(start_path or os.path.join(os.path.dirname(path), "2_floorplan.odb"))
     settings = floorplan.read_settings(level)
     count = len(floorplan.failures)
     share = floorplan.check_utilization(level, block, start, settings)
@@ -324,15 +324,16 @@ def write_report(folder, level, path):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: check_layout.py LEVEL_DIR/6_final.odb [REPORT_DIR]")
+    # An ECO's layout has no floorplan of its own, so the released one is named.
+    if len(sys.argv) not in (2, 3, 4):
+        sys.exit("usage: check_layout.py LEVEL_DIR/6_final.odb [REPORT_DIR [FLOORPLAN_ODB]]")
     floorplan.label = "layout"
     path = sys.argv[1]
     block = floorplan.open_block(path)
     level = block.getName()
     if level not in floorplan.TARGETS:
         sys.exit(f"layout: FAIL {path} holds {level}, which is no level of this design")
-    folder = sys.argv[2] if len(sys.argv) == 3 else f"build/checks_layout/{level}"
+    folder = sys.argv[2] if len(sys.argv) >= 3 else f"build/checks_layout/{level}"
 
     # Signoff's routing check holds every signal wire and port under its own top layer, so the plan's ceiling is
     # judged here only where it lies lower.
@@ -348,7 +349,7 @@ def main():
     print(f"layout: {level}: {'figure':<26} {'value':>14} {'limit':>14}")
     check_hold_buffers(block, cells)
     check_vt(block, cells)
-    check_floorplan(level, block, path, not ceiling_by_signoff)
+    check_floorplan(level, block, path, not ceiling_by_signoff, sys.argv[3] if len(sys.argv) == 4 else None)
     if level == TOP:
         check_pin_order(block)
         check_lane_crossings(block)

@@ -39,6 +39,8 @@ def main():
     parser = argparse.ArgumentParser(description="List the hand-off folder with sizes, digests and the commit.")
     parser.add_argument("folder")
     parser.add_argument("--inputs", nargs="+", required=True, help="final databases the views were written from")
+    parser.add_argument("--title", default="Whistler-CSI hand-off views, written by make handoff",
+                        help="first line, naming the views and the target that wrote them")
     args = parser.parse_args()
 
     files = []
@@ -78,7 +80,7 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain").splitlines()]
     state = f"work tree dirty, {len(changed)} paths changed or untracked" if changed else "work tree clean"
-    lines = ["Whistler-CSI hand-off views, written by make handoff", "",
+    lines = [args.title, "",
              f"commit {commit} ({state})"]
     lines += [f"  changed: {path}" for path in changed]
     lines += ["", "Written from", ""]
