@@ -298,18 +298,29 @@ power-sources: $(TOP_DIR)/5_2_grid.odb
 
 # SIGNOFF
 # Every level is rebuilt from its sources, the lane first, since the top
-# reads its views, and then release 1.2's ECO on the top's final database.
-# The project's own checks run on both top layouts even when a sign-off run
-# fails, and make fails if any of them did. After a change that moves the
-# recorded figures, SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
+# reads its views, and release 1.2's ECO on the top's final database. Each
+# top's run reads the lane's verdict, so the lane is judged first, and the
+# release's top is judged while the ECO stage runs. The project's own checks
+# run on both top layouts even when a sign-off run fails, and make fails if
+# any of them did. After a change that moves the recorded figures,
+# SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: views-lane final-top final-top-eco1
+SIGNOFF_RUNS := signoff-$(LANE) signoff-$(TOP) signoff-$(TOP)-eco1
+.PHONY: $(SIGNOFF_RUNS)
+signoff:
 	status=0; \
-	signoff run signoff/$(LANE).toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks checks-eco1 || status=1; \
+	$(MAKE) -k -j3 $(SIGNOFF_RUNS) || status=1; \
+	$(MAKE) -k -j2 checks checks-eco1 || status=1; \
 	exit $$status
+
+signoff-$(LANE): views-lane
+	signoff run signoff/$(LANE).toml $(SIGNOFF_ARGS)
+
+signoff-$(TOP): signoff-$(LANE) final-top
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+
+signoff-$(TOP)-eco1: signoff-$(LANE) final-top-eco1
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS)
 
 # OWN CHECKS
 # What the sign-off command does not measure, read from each level's final
