@@ -211,6 +211,25 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 0
      - 61,313 (12,053)
+   * - top, release 1.2 ECO, first complete layout (every small neighbour net routed again)
+     - ``eco1.rst``
+     - GDS; stage report only
+     - -1.7 (stage report)
+     - -1.7
+     - +4.2
+     - 0
+     - 0
+     - 61,313 (12,072)
+   * - top, release 1.2 ECO on release 1.1's final database, neighbour nets of paths under 100 ps kept, flow of
+       ``591a294``
+     - ``eco1.rst``
+     - GDS, hand-off views; sign-off run: all checks but ``record`` passed (no recorded row yet), own checks passed
+     - +15.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 61,313 (12,072)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.

@@ -28,3 +28,19 @@ whistler_csi,setup_slack_ns,0.021744
 whistler_csi,synth_cells,74793
 whistler_csi,timed_endpoints,51250
 whistler_csi,wire_length_um,941553
+whistler_csi-eco1,bench_read_latency_cycles,3
+whistler_csi-eco1,bench_row_update_cycles,512
+whistler_csi-eco1,bench_select_cycles,2673
+whistler_csi-eco1,cell_area_um2,12072.2
+whistler_csi-eco1,core_area_um2,61312.6
+whistler_csi-eco1,die_area_um2,62409.3
+whistler_csi-eco1,excepted_endpoints,608
+whistler_csi-eco1,exceptions,16
+whistler_csi-eco1,hold_slack_ns,0.004155
+whistler_csi-eco1,max_delays_ns,1.25
+whistler_csi-eco1,period_ns,1.25
+whistler_csi-eco1,power_mw,108.243
+whistler_csi-eco1,setup_slack_ns,0.014992
+whistler_csi-eco1,synth_cells,74828
+whistler_csi-eco1,timed_endpoints,51314
+whistler_csi-eco1,wire_length_um,943603
