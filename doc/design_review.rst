@@ -276,7 +276,8 @@ The change was read against the released RTL, the floorplan and the sign-off rul
      - The release 1.2 stage refills only the rows that it touches, in place of removing and refilling fillers over
        the whole die, which is one candidate cause. It takes up the wires of the cells beside each new or resized
        cell before its first route, and keeps the rerun with the named nets taken up as the fallback.
-     - the release 1.2 ECO stage's log and its run record
+     - the release 1.2 ECO stage's log and its run record, with a trial of the local fill replacement alone whose
+       first pass ran through without the stop
    * - E4
      - The result stream's data registers, the flops nearest the field, are clocked through gates that are closed in
        the cycle of the handshake, so a counter on their leaf never counts.

@@ -21,6 +21,40 @@ build wrote the views (at 92fa8a0; at db1c6a7 it found them up to date). Release
 ``runs/release_1_0.rst``) delivered the eleventh routing run's layout, with core insertion 349.6 ps at SS against
 348.1 ps here, and is superseded; its views and figures differ from those below.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with one functional change, made as an ECO: every summary beat carries the
+selection number in bits ``[117:102]`` (interface specification, section Result stream). Ports, pins, pin order,
+outline, the lanes and the SRAMs are those of release 1.1, and no released cell moved or changed size. For
+integration, it differs from release 1.1 in these figures (``runs/eco1.rst``, sign-off run of ``whistler_csi-eco1``
+and ``make checks-eco1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS, sign-off
+     - +21.7 ps
+     - +15.0 ps
+   * - hold at FF, sign-off
+     - +4.2 ps
+     - +4.2 ps
+   * - core insertion and skew at SS, flat
+     - 348.1 ps, 65.3 ps
+     - 348.1 ps, 65.0 ps
+   * - scan chain 12
+     - 777 flops
+     - 793 flops, output still inverted
+   * - power on the workload
+     - 108.23 mW
+     - 108.24 mW
+
+Its views are in ``build/handoff_eco1``, written as described under Delivered views. The rest of these notes holds for
+both releases, with release 1.1's figures.
+
 Instantiation
 -------------
 

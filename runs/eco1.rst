@@ -54,10 +54,16 @@ up the wires of every net whose pins changed (235) and of the small nets of the 
 routes incrementally. Detailed routing converged to 0 violations with no DRT-1231 stop, in one run of the stage
 (1,824 s in all on 8 threads, 26.5 GB at its peak).
 
-Release 1.1's ECO stage removes and refills the fill of the whole die before its route, and both of its clean builds
-stopped on DRT-1231 at a pin of a net that it had not taken up. This stage does neither of those, and it did not
-stop. We did not run the stage with one of the two measures alone, so which of them removed the stop is not known.
-The rerun on DRT-1231 stays in the stage as the fallback.
+Release 1.1's ECO stage removes and refills the fill of the whole die before its route, and in both of its clean
+builds its first run stopped on DRT-1231 in the first pass of detailed routing, at a pin of a net that it had not
+taken up (net2016, a scan enable). This stage replaces fill only under new cells and takes up the small nets beside
+them, and it did not stop. A trial of the stage with the second measure switched off (``eco1_neighbour`` at -1, so
+that only the 235 changed nets were routed again) ran its first pass through without DRT-1231, with 438 violations
+after it against 1,530 with the neighbours taken up; the trial was stopped in its second pass to free the machine.
+So the local fill replacement alone removed the stop, which points at the whole-die refill as its cause. A likely
+mechanism, not traced in the router, is that a refill changes the fill beside cells whose nets keep their wires, and
+with it the access of those pins. The neighbour rip-up is
+kept, since it costs one pass, and the rerun on DRT-1231 stays in the stage as the fallback.
 
 What failed on the way
 ----------------------
@@ -132,8 +138,8 @@ Frozen check and goals
 ``signoff run signoff/whistler_csi_eco1.toml`` compares the final layout with release 1.1's final database:
 placement, pins, pin order, outline and clock tree are kept, with the 16 new sinks as the only allowed clock tree
 changes. The goals were set from the ECO's estimate before its first run. Fill cells are not counted as cells,
-and the nets rerouted are those whose wires differ from the start's (741 of the 882 that the stage took up or
-created).
+and the command counts 741 nets rerouted, where the stage took up the wires of 647 neighbour nets and 235
+changed nets, the new ones among them.
 
 .. list-table::
    :header-rows: 1
@@ -160,5 +166,6 @@ created).
 Not run
 -------
 
-- The stage with only one of its two DRT-1231 measures (see above).
+- The trial with only the local fill replacement ran its first pass only (see above). The stage with only the
+  neighbour rip-up and a whole-die refill was not run.
 - A gate-level simulation of the release 1.2 bench outside sign-off's own ``gatesim``.

@@ -6,10 +6,21 @@ each subband's Gram matrix current as the estimates change, and once a slot pick
 greedy zero-forcing selection, with the Cholesky factor of each selected set on its result stream. The precoder reads
 channel vectors back through a read port, and a 100 MHz register ring configures it. It is built in ASAP7 at 800 MHz
 as one hard block, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane, `csi_mac_lane`, placed twice.
+From release 1.2 on, every summary beat of the result stream carries the number of its selection.
 
 ![Units of the top level: SRAM row, channels, lanes and the units around them](runs/whistler_csi_units.png)
 
-The design is **signed off**. Its layout is that of the twelfth routing run of the top (flow of commit 84ac0fe).
+Release 1.2, commit 7202834, is **signed off**. It adds the selection number (bits 117:102 of the summary beat,
+interface specification, section Result stream) as an ECO on release 1.1's final database. The released RTL, bench,
+cases and flow stay as they are, the change is the patches in `eco/eco1/`, and `make eco-top-eco1` inserts 177 cells
+into release 1.1's layout without moving or resizing any of its cells (`runs/eco1.rst`, picture
+`runs/whistler_csi_eco1.png`). `make signoff` in the clean clone of release 1.1's build, fast-forwarded to 7202834,
+built the ECO with no release 1.1 stage running again, and gave SIGNOFF PASS for the lane, the top and the ECO'd top,
+with every own check of both top layouts passing. The ECO's release run (`signoff run --release`) is recorded in `runs/release_1_2.rst`. Every
+ECO database that run built equals the development tree's byte for byte, and `make handoff` wrote and checked the
+ECO'd top's views there as well as release 1.1's. Later commits change only records and notes.
+
+Release 1.1's design is **signed off**. Its layout is that of the twelfth routing run of the top (flow of commit 84ac0fe).
 `make signoff` from a clean checkout of commit 92fa8a0, with an empty `build/`, built both levels from RTL to GDS
 with the ECO stage, gave SIGNOFF PASS at both levels, `csi_mac_lane` and `whistler_csi`, and passed every one of the
 project's own checks (`runs/top_signoff.rst`, seventh whole run); every database equals that of the sixth run, which
@@ -27,6 +38,35 @@ takes core insertion at SS from 349.6 ps to 348.1 ps (`runs/top_routing.rst`, tw
 (`doc/integration.rst`) give release 1.1's figures.
 
 ## Targets and results
+
+### Release 1.2, the ECO'd top
+
+Every figure of the ECO'd top comes from `make signoff` at commit 7202834 (`runs/release_1_2.rst`), whose ECO
+databases equal those of the development tree's run byte for byte, and the release 1.1 figures in parentheses from
+release 1.1's clean build (`runs/eco1.rst` gives both).
+
+| target | limit | measured (release 1.1) | run |
+| --- | --- | --- | --- |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 passed with the record compared; release run in `runs/release_1_2.rst` | `make signoff` at 7202834; `signoff run --release` |
+| frozen layout | placement, pins, pin order, outline, clock tree but the 16 new sinks | pass | `signoff`, check `frozen` |
+| cells added, removed, resized, moved | goals 900, 300, 0, 0 | 177, 0, 0, 0 | `signoff`, check `goals` |
+| nets rerouted | goal 1,500 | 741 | `signoff`, check `goals` |
+| equivalence with the patched RTL | every register and output | pass | `signoff`, check `equiv` |
+| core clock, setup at SS | 1.25 ns | +15.0 ps (+21.7 ps), `res_ready` to `data_high[48]` on the same cells | `signoff`; flat +15.2 (+21.2) ps, `make checks-eco1` |
+| hold, every corner | 0 | +4.2 ps at FF (+4.2) | `signoff`, `make checks-eco1` |
+| clock insertion, core domain | 350 ps | 348.1 ps at SS (348.1), same latest sink | `make checks-eco1` |
+| clock skew, core domain | 80 ps | 65.0 ps at SS (65.3) | `make checks-eco1` |
+| hold-buffer area, SLVT share | 10%, 32% | 8.28%, 2.73% (8.29%, 2.74%) | `make checks-eco1` |
+| scan shift | every chain | 16 chains, 12,052 flops, chain 12 of 793 (777) | `make checks-eco1` |
+| four-state simulation | no control output unknown | none | `make checks-eco1`; CI |
+| IR drop of the top | 2.5% | 2.06% (2.06%) | `signoff` |
+| power | none | 108.24 mW (108.23) | `signoff` |
+| mutants | 85% all, 70% control | 93.3% (28 of 30), 90% (18 of 20) | `signoff`; CI |
+| coverage | 90% lines and branches | 99.71%, 99.65% | `signoff`; CI |
+| selection number's wrap at 65,536 | proved | PASS | `make eco-proof` (SBY, abc pdr); CI |
+| CI time | 20 minutes | 24 minutes (1,457 s wall, 14 steps) beside sign-off runs | `.ci/run` on 591a294 |
+
+### Release 1.1
 
 Figures come from the runs named in the last column. The top's figures are from its seventh whole sign-off run:
 `make signoff` from a clean checkout of commit 92fa8a0 with an empty `build/`, which built the layout of the
@@ -69,6 +109,20 @@ record.
 The throughput goals are those of the specification scaled by 4/`LANES` to two lanes (section Sizing).
 
 ## Status
+
+Done, release 1.2:
+- The selection number as an ECO (`eco/eco1/`): the RTL patch adds `csi_selection_number` to the result stream, and
+  the bench patch checks every summary's number, the back-to-back case, a core reset in a result frame and a ring
+  reset alone, with an assertion that the number agrees with `select_count` while the block is quiet. The model gives
+  both releases, release 1.2's cases are in `tests/cases/eco1`, and the stale-case check covers both folders. The
+  wrap at 65,536 is proved on the unit (`make eco-proof`).
+- The ECO stage (`make eco-top-eco1`, `flow/eco1_stage.py`) on release 1.1's final database: the patched RTL is
+  synthesized whole and its new unit alone, whose cells are inserted by query, the field joined at inputs that
+  `res_ready` does not reach, the new flops on ungated leaves and chain 12. Fill is replaced only under new cells,
+  and the route converged with no DRT-1231 stop in one run (`runs/eco1.rst`).
+- Its own sign-off configuration, `whistler_csi-eco1`, with the locked top limits, a `[frozen]` table and goals;
+  the own checks on its layout (`make checks-eco1`); its hand-off views (`make handoff-eco1`, run by `make handoff`);
+  the ECO's bench with coverage and mutants, its proof and its four-state simulation in CI.
 
 Done:
 - Specification, interface specification, design review and integration notes in `doc/`, with the clock tree, the
@@ -118,7 +172,10 @@ Done:
   1541 s in steps, 1192 s wall`, beside the sixth sign-off run), on d6090fb (`ci: 10 passed, 0 failed, 1094 s in
   steps, 827 s wall`, alone) on db1c6a7 (`ci: 10 passed, 0 failed, 1974 s in steps, 1533 s wall`, beside the
   release 1.1 sign-off and release runs) and on 4c0e736 (`ci: 10 passed, 0 failed, 1282 s in steps, 1013 s wall`,
-  alone). Later commits change only this README.
+  alone). With release 1.2's steps (its patched sources, four-state simulation, proof, and its bench with coverage
+  and mutants after the release's bench) it passed on 591a294 (`ci: 14 passed, 0 failed, 2241 s in steps, 1457 s
+  wall`, beside the ECO's first sign-off run and a detailed route). The ECO's bench took 383 s after the release's
+  401 s, beside the flow's 1,308 s, so it adds no wall time.
 - Global placement frees the supply pins while the placer runs, which took the top's stage from 509 to 224 s with
   the same database, and the GDS is written without timestamps, so that the same layout gives the same file
   (`runs/README.rst`).
@@ -128,6 +185,14 @@ Done:
   (`runs/README.rst`, `runs/top_routing.rst`).
 
 Open:
+- Release 1.2: the path from `res_ready` to `data_high[48]` keeps every cell, but lost 6 ps of slack at SS to the
+  ECO's routing around it (+21.7 to +15.0 ps in sign-off), since the detailed router moved wires beside it while it
+  cleared the new nets.
+- Release 1.2: the DRT-1231 stop is gone. A trial with only the local fill replacement (no neighbour nets taken
+  up) ran its first pass, where release 1.1's stops came, through without it, so the whole-die refill is the likely
+  cause; the trial was stopped in its second pass and the access itself was not traced in the router.
+- Release 1.2: the new scan inputs got 16 delay cells on estimated wires; sign-off's and the own checks' hold on the
+  routed layout pass, but the margin was not sized again after routing.
 - Clock insertion: 348.1 ps at SS against 350 ps, with 1.9 ps to spare, after the ECO stage's stronger root took
   4.2 ps off. About 100 ps of it go on the trunk from the west-edge port to the root, and the latest sinks are
   selector registers whose clock passes three tree levels in the 3.9 um gap between the raised lanes. A trial that
@@ -137,8 +202,8 @@ Open:
 - The ECO stage's first run stops on DRT-1231 (a scan-enable pin without access point, net2016) after about
   8.5 minutes, and the stage runs again with that net's wire taken up; the cause of the missing access point is not
   traced.
-- CI took 1,533 s wall on db1c6a7 beside the release's sign-off runs, over the 20-minute aim; alone it took
-  1,013 s on 4c0e736 and 827 s on d6090fb.
+- CI took 1,457 s wall on 591a294 and 1,533 s on db1c6a7, each beside sign-off runs, over the 20-minute aim;
+  alone it took 1,013 s on 4c0e736 and 827 s on d6090fb. Release 1.2's steps were not timed alone.
 - The SDC sets no clock-path transition limit, so the flow does not repair clock slew; sign-off's clock check
   passes (28.8 ps).
 - Scan: 16 chains stitched by place, 15 in the core domain of 776 to 830 flops and the ring domain's of 330 flops;
@@ -155,14 +220,18 @@ the sign-off command, which judges every level. The test command, which CI runs,
 
     make ci
 
-It runs the model's tests, checks the committed cases against the model, runs the four-state simulation and
-`signoff` on the bench with coverage and mutants, takes the lane through its views and the top through global
+It runs the model's tests, checks both releases' committed cases against the model, runs the four-state
+simulation of both releases and the selection number's proof, and `signoff` on each release's bench with coverage
+and mutants, takes the lane through its views and the top through global
 placement, runs `signoff --early` on both levels and holds them to the floorplan with `scripts/check_floorplan.py`.
 The bench runs beside the flow. Each step is timed, and the run ends with the count of the steps that passed and
 failed and the wall time.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, the ECO stage included, runs both sign-off runs
-and then `make checks`. `make handoff` writes the hand-off views of the final layout to `build/handoff`
+`make signoff` rebuilds every level from a clean checkout to GDS, the ECO stage included, then release 1.2's ECO on
+the top's final database, runs the three sign-off runs (lane, top, ECO'd top) and then `make checks` and
+`make checks-eco1`. The ECO's own targets are `make eco-sources` (the patched copies in `build/eco1`),
+`make synth-eco`, `make eco-top-eco1`, `make final-top-eco1`, `make checks-eco1`, `make eco-proof` and
+`make handoff-eco1`, and its picture is `make build/flow/whistler_csi_eco1/6_final.eco1.png`. `make handoff` writes the hand-off views of the final layout to `build/handoff`
 (see the integration notes, `doc/integration.rst`). Other targets: `make place-lane`, `make route-lane`,
 `make views-lane`, `make place-top`, `make route-top`, `make eco-top`, `make grid-top`, `make final-top`,
 `make power-sources` (the IR-drop bump points from the grid stage's straps), `make selftest` (the own checks on
@@ -180,6 +249,7 @@ records each stage's time and peak memory.
 | `constraints/` | SDC of each level by mode |
 | `flow/`, `Makefile` | synthesis, physical flow and hand-off views |
 | `signoff/` | locked limits, configurations, pending items |
+| `eco/` | release 1.2's RTL and bench patches and the selection number's proof |
 | `runs/` | run table, run records, pictures |
 | `scripts/` | the project's own checks, pin-order record, power source points, hand-off checks, CI steps |
 | `tests/checks/` | self-tests of the own checks on broken inputs |
