@@ -72,3 +72,15 @@ unobstructed, among them the clock net that shorted a lane VSS strap::
 The layout self-test gained a case (commit 9f4fcac): one signal net of the top's clock-tree database wired on M4
 across ``u_lane[0]``, which fails ``lane_crossings`` with 1, while the unchanged database passes it. All 12 cases of
 ``tests/checks/layout_test.sh`` behaved; the other self-tests were not run again for this change.
+
+Floorplan of an ECO's layout
+----------------------------
+
+Release 1.2's layout has no floorplan database of its own, so ``scripts/check_layout.py`` takes the starting
+utilization from a floorplan named as a third argument (``make check-layout-eco1`` names release 1.1's). With the
+lane's floorplan given for the ECO'd top instead, the check failed as it must::
+
+   layout: starting_utilization_pct             64.9      53 +- 1.5  FAIL
+   layout: whistler_csi: 1 failed, report in /tmp/badfp
+
+All 12 cases of ``tests/checks/layout_test.sh`` behaved after the change, which keeps the two-argument form.

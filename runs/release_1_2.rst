@@ -48,9 +48,20 @@ Release run
 -----------
 
 On the same build, ``signoff run signoff/whistler_csi_eco1.toml --release -j 4`` with its own ``--out`` (11:19 to
-RELEASE_END UTC, beside the own checks of ``make signoff``) ended::
+12:24 UTC, beside the own checks of ``make signoff``) ended::
 
-RELEASE_LINES
+   PASS  bench        14 of 14 items passed, 439 s
+   PASS  coverage     3 of 3 items passed, 466 s
+   PASS  mutants      2 of 2 items passed, 3648 s
+   PASS  drc          3 of 3 items passed, 3890 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS whistler_csi-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+with exit status 0. Its mutants, by the release 1.2 bench alone, were caught 28 of 30 and 18 of 20 in control
+logic. The four survivors are release 1.1's (``top_mutants.rst``: the argmax's ``valid_1`` reset, ``macro_ren[3]``,
+lane 1's ``valid_s`` and ``u1_init`` stuck at 1), numbered 2, 21, 97 and 105 in this draw, and none is in the ECO's
+unit.
 
 CI
 --

@@ -16,7 +16,7 @@ cases and flow stay as they are, the change is the patches in `eco/eco1/`, and `
 into release 1.1's layout without moving or resizing any of its cells (`runs/eco1.rst`, picture
 `runs/whistler_csi_eco1.png`). `make signoff` in the clean clone of release 1.1's build, fast-forwarded to 7202834,
 built the ECO with no release 1.1 stage running again, and gave SIGNOFF PASS for the lane, the top and the ECO'd top,
-with every own check of both top layouts passing. The ECO's release run (`signoff run --release`) is recorded in `runs/release_1_2.rst`. Every
+with every own check of both top layouts passing. The ECO's release run (`signoff run --release`) on that build gave SIGNOFF PASS, 31 passed (`runs/release_1_2.rst`). Every
 ECO database that run built equals the development tree's byte for byte, and `make handoff` wrote and checked the
 ECO'd top's views there as well as release 1.1's. Later commits change only records and notes.
 
@@ -47,7 +47,7 @@ release 1.1's clean build (`runs/eco1.rst` gives both).
 
 | target | limit | measured (release 1.1) | run |
 | --- | --- | --- | --- |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 passed with the record compared; release run in `runs/release_1_2.rst` | `make signoff` at 7202834; `signoff run --release` |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 passed with the record compared; release run SIGNOFF PASS, 31 passed | `make signoff` at 7202834; `signoff run --release` |
 | frozen layout | placement, pins, pin order, outline, clock tree but the 16 new sinks | pass | `signoff`, check `frozen` |
 | cells added, removed, resized, moved | goals 900, 300, 0, 0 | 177, 0, 0, 0 | `signoff`, check `goals` |
 | nets rerouted | goal 1,500 | 741 | `signoff`, check `goals` |
@@ -208,7 +208,8 @@ Open:
   passes (28.8 ps).
 - Scan: 16 chains stitched by place, 15 in the core domain of 776 to 830 flops and the ring domain's of 330 flops;
   they are not balanced further.
-- Mutants: the top's survivors 2, 20, 97 and 105 and the lane's survivor 16 have no test. By the RTL and the output
+- Mutants: the top's survivors 2, 20, 97 and 105 (2, 21, 97 and 105 in release 1.2's draw, the same mutants) and the
+  lane's survivor 16 have no test. By the RTL and the output
   traces of every run, none of them changes anything that the specifications define at the ports; this is not
   proved (`runs/top_mutants.rst`, `runs/lane_mutants.rst`).
 
