@@ -13,6 +13,13 @@ TOP := whistler_csi
 BUILD := build/flow
 LANE_DIR := $(BUILD)/$(LANE)
 TOP_DIR := $(BUILD)/$(TOP)
+# A new layout of the top is built by these rules from its own settings, folder,
+# sources and stage scripts (flow/r2.mk), and reads the released settings first.
+TOP_LEVEL := $(TOP)
+TOP_SETTINGS = flow/settings/$(TOP_LEVEL).tcl
+top_section = $(if $(filter-out $(TOP),$(TOP_LEVEL)),flow/settings/$(TOP).tcl )$(TOP_SETTINGS)\#$(1)
+TOP_TREE_SCRIPTS := flow/top_tree.tcl flow/clock_procs.tcl
+TOP_ECO_SCRIPTS := flow/top_eco.tcl
 LIB_DIR := $(BUILD)/lib
 THREADS ?= 8
 .DEFAULT_GOAL := place-top
@@ -138,16 +145,16 @@ $(LANE_VIEWS) &: $(LANE_DIR)/final.sum
 synth-top: $(TOP_DIR)/1_synth.v
 
 $(TOP_DIR)/synth.sum: $(ALL_LIB_FILES) FORCE
-	@$(STAMP) $@ $(TOP_RTL) flow/synth.tcl flow/abc.script flow/asap7.mk flow/settings/$(TOP).tcl#SYNTHESIS -- "$(TOOLS)"
+	@$(STAMP) $@ $(TOP_RTL) flow/synth.tcl flow/abc.script flow/asap7.mk $(call top_section,SYNTHESIS) -- "$(TOOLS)"
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sum
-	DESIGN=$(TOP) RTL_FILES="$(TOP_RTL)" BLACKBOXES="$(LANE)" SETTINGS=flow/settings/$(TOP).tcl \
+	DESIGN=$(TOP) RTL_FILES="$(TOP_RTL)" BLACKBOXES="$(LANE)" SETTINGS=$(TOP_SETTINGS) \
 	  OUT_DIR=$(TOP_DIR) REPORT_DIR=$(TOP_DIR)/reports \
 	  flow/run.sh $(TOP_DIR)/logs/1_synth.log yosys -c flow/synth.tcl
 
 # TOP FLOORPLAN
 BLOCK_VIEWS := $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE)_SS.lib $(LANE_DIR)/$(LANE)_FF.lib
-TOP_ENV := DESIGN=$(TOP) LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/settings/$(TOP).tcl SDC=$(TOP_SDC) \
+TOP_ENV := DESIGN=$(TOP) LEVEL_DIR=$(TOP_DIR) SETTINGS=$(TOP_SETTINGS) SDC=$(TOP_SDC) \
   BLOCK_LEFS=$(LANE_DIR)/$(LANE).lef BLOCK_SS_LIBS=$(LANE_DIR)/$(LANE)_SS.lib BLOCK_FF_LIBS=$(LANE_DIR)/$(LANE)_FF.lib \
   SCAN_CHAINS=16 SCAN_MAIN_CLOCK=core_clk BLOCK_SCAN_FLOPS=$$(grep -c SDFH $(LANE_DIR)/6_final.v) \
   SCAN_FIRST_STAGES='*stage1*'
@@ -155,9 +162,9 @@ TOP_SCRIPTS := flow/open.tcl flow/asap7.mk $(BLOCK_VIEWS)
 
 $(TOP_DIR)/floorplan.sum: $(TOP_DIR)/1_synth.v $(BLOCK_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/scan.py flow/pins.py flow/macros.py flow/top_floorplan.tcl \
-	  flow/top_pdn.tcl flow/settings/$(TOP).pins flow/settings/$(TOP).tcl#FLOORPLAN -- "$(TOOLS)" "$(TOP_ENV)"
+	  flow/top_pdn.tcl flow/settings/$(TOP).pins $(call top_section,FLOORPLAN) -- "$(TOOLS)" "$(TOP_ENV)"
 
-$(TOP_DIR)/2_floorplan.odb: THREADS = $(call threads,$(TOP),floorplan)
+$(TOP_DIR)/2_floorplan.odb: THREADS = $(call threads,$(TOP_LEVEL),floorplan)
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sum
 	$(TOP_ENV) flow/run.sh $(TOP_DIR)/logs/2_1_scan.log $(ODB_PYTHON) flow/scan.py swap $(TOP_DIR)/1_synth.v $(TOP_DIR)/2_1_scan.odb
 	$(TOP_ENV) INPUT=$(TOP_DIR)/2_1_scan.odb flow/run.sh $(TOP_DIR)/logs/2_2_core.log $(OPENROAD) flow/top_floorplan.tcl
@@ -170,17 +177,17 @@ gpl-top: $(TOP_DIR)/3_gpl.odb
 place-top: $(TOP_DIR)/3_place.odb
 
 $(TOP_DIR)/gpl.sum: $(TOP_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/gpl.tcl flow/scan.py flow/settings/$(TOP).tcl#PLACEMENT -- "$(TOOLS)" "$(TOP_ENV)"
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/gpl.tcl flow/scan.py $(call top_section,PLACEMENT) -- "$(TOOLS)" "$(TOP_ENV)"
 
-$(TOP_DIR)/3_gpl.odb: THREADS = $(call threads,$(TOP),place)
+$(TOP_DIR)/3_gpl.odb: THREADS = $(call threads,$(TOP_LEVEL),place)
 $(TOP_DIR)/3_gpl.odb: $(TOP_DIR)/gpl.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/2_floorplan.odb flow/run.sh $(TOP_DIR)/logs/3_1_gpl.log $(OPENROAD) flow/gpl.tcl
 	$(TOP_ENV) flow/run.sh $(TOP_DIR)/logs/3_2_stitch.log $(ODB_PYTHON) flow/scan.py stitch $(TOP_DIR)/3_1_gpl.odb $(TOP_DIR)/3_gpl.odb
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/3_gpl.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/place.tcl flow/report.tcl flow/settings/$(TOP).tcl#PLACEMENT -- "$(TOOLS)" "$(TOP_ENV)"
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/place.tcl flow/report.tcl $(call top_section,PLACEMENT) -- "$(TOOLS)" "$(TOP_ENV)"
 
-$(TOP_DIR)/3_place.odb: THREADS = $(call threads,$(TOP),place)
+$(TOP_DIR)/3_place.odb: THREADS = $(call threads,$(TOP_LEVEL),place)
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/3_gpl.odb flow/run.sh $(TOP_DIR)/logs/3_3_place.log $(OPENROAD) flow/place.tcl
 
@@ -188,34 +195,34 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 route-top: $(TOP_DIR)/5_route.odb
 
 $(TOP_DIR)/tree.sum: $(TOP_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_tree.tcl flow/clock_procs.tcl \
-	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(TOP_ENV)"
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_TREE_SCRIPTS) \
+	  $(call top_section,PLACEMENT) $(call top_section,CLOCK\ TREE) -- "$(TOOLS)" "$(TOP_ENV)"
 
-$(TOP_DIR)/4_1_tree.odb: THREADS = $(call threads,$(TOP),tree)
+$(TOP_DIR)/4_1_tree.odb: THREADS = $(call threads,$(TOP_LEVEL),tree)
 $(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/tree.sum
-	$(TOP_ENV) INPUT=$(TOP_DIR)/3_place.odb flow/run.sh $(TOP_DIR)/logs/4_1_tree.log $(OPENROAD) flow/top_tree.tcl
+	$(TOP_ENV) INPUT=$(TOP_DIR)/3_place.odb flow/run.sh $(TOP_DIR)/logs/4_1_tree.log $(OPENROAD) $(firstword $(TOP_TREE_SCRIPTS))
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/4_1_tree.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_cts.tcl flow/clock_procs.tcl flow/report.tcl \
-	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#CLOCK\ TREE -- "$(TOOLS)" "$(TOP_ENV)"
+	  $(call top_section,PLACEMENT) $(call top_section,CLOCK\ TREE) -- "$(TOOLS)" "$(TOP_ENV)"
 
-$(TOP_DIR)/4_cts.odb: THREADS = $(call threads,$(TOP),tree)
+$(TOP_DIR)/4_cts.odb: THREADS = $(call threads,$(TOP_LEVEL),tree)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(TOP_ENV) INPUT=$(TOP_DIR)/4_1_tree.odb flow/run.sh $(TOP_DIR)/logs/4_cts.log $(OPENROAD) flow/top_cts.tcl
 
 $(TOP_DIR)/grt.sum: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_grt.tcl flow/clock_procs.tcl flow/report.tcl \
-	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING -- "$(TOOLS)" "$(TOP_ENV)"
+	  $(call top_section,PLACEMENT) $(call top_section,ROUTING) -- "$(TOOLS)" "$(TOP_ENV)"
 
-$(TOP_DIR)/5_grt.odb: THREADS = $(call threads,$(TOP),grt)
+$(TOP_DIR)/5_grt.odb: THREADS = $(call threads,$(TOP_LEVEL),grt)
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/grt.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/4_cts.odb flow/run.sh $(TOP_DIR)/logs/5_grt.log $(OPENROAD) flow/top_grt.tcl
 
 $(TOP_DIR)/route.sum: $(TOP_DIR)/5_grt.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_route.tcl flow/route_grid.tcl \
-	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING flow/settings/$(TOP).tcl#DETAILED\ ROUTE -- "$(TOOLS)" "$(TOP_ENV)"
+	  $(call top_section,PLACEMENT) $(call top_section,ROUTING) $(call top_section,DETAILED\ ROUTE) -- "$(TOOLS)" "$(TOP_ENV)"
 
-$(TOP_DIR)/5_route.odb: THREADS = $(call threads,$(TOP),route)
+$(TOP_DIR)/5_route.odb: THREADS = $(call threads,$(TOP_LEVEL),route)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_grt.odb flow/run.sh $(TOP_DIR)/logs/5_route.log $(OPENROAD) flow/top_route.tcl
 
@@ -227,15 +234,15 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sum
 eco-top: $(TOP_DIR)/5_1_eco.odb
 
 $(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_extract.tcl flow/top_eco.tcl flow/route_grid.tcl flow/report.tcl \
-	  flow/settings/$(TOP).tcl#PLACEMENT flow/settings/$(TOP).tcl#ROUTING flow/settings/$(TOP).tcl#DETAILED\ ROUTE \
-	  flow/settings/$(TOP).tcl#ECO -- "$(TOOLS)" "$(TOP_ENV)"
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_extract.tcl $(TOP_ECO_SCRIPTS) flow/route_grid.tcl flow/report.tcl \
+	  $(call top_section,PLACEMENT) $(call top_section,ROUTING) $(call top_section,DETAILED\ ROUTE) \
+	  $(call top_section,ECO) -- "$(TOOLS)" "$(TOP_ENV)"
 
 # A run that stops on DRT-1231 lists the nets of the pins without access point
 # in 5_1_eco.access_nets and is run again, up to ECO_RUNS times; a run that
 # stops for any other reason, or lists no new net, fails the stage.
 ECO_RUNS ?= 6
-$(TOP_DIR)/5_1_eco.odb: THREADS = $(call threads,$(TOP),eco)
+$(TOP_DIR)/5_1_eco.odb: THREADS = $(call threads,$(TOP_LEVEL),eco)
 $(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/eco.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_route.odb flow/run.sh $(TOP_DIR)/logs/5_1_extract.log $(OPENROAD) flow/top_extract.tcl
 	rm -f $(TOP_DIR)/5_1_eco.access_nets
@@ -243,7 +250,7 @@ $(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/eco.sum
 	for run in $$(seq $(ECO_RUNS)); do \
 	  listed=$$(wc -l < $(TOP_DIR)/5_1_eco.access_nets); \
 	  $(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_route.odb \
-	    flow/run.sh $(TOP_DIR)/logs/5_1_eco.log $(OPENROAD) flow/top_eco.tcl && exit 0; \
+	    flow/run.sh $(TOP_DIR)/logs/5_1_eco.log $(OPENROAD) $(firstword $(TOP_ECO_SCRIPTS)) && exit 0; \
 	  cp $(TOP_DIR)/logs/5_1_eco.log $(TOP_DIR)/logs/5_1_eco.run$$run.log; \
 	  [ $$(wc -l < $(TOP_DIR)/5_1_eco.access_nets) -gt $$listed ] || exit 1; \
 	done; exit 1
@@ -255,9 +262,9 @@ TOP_GRID_INPUT ?= $(TOP_DIR)/5_1_eco.odb
 grid-top: $(TOP_DIR)/5_2_grid.odb
 
 $(TOP_DIR)/grid.sum: $(TOP_GRID_INPUT) FORCE
-	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_grid.tcl flow/settings/$(TOP).tcl#GRID\ ECO -- "$(TOOLS)" "$(TOP_ENV)"
+	@$(STAMP) $@ $< $(TOP_SCRIPTS) flow/top_grid.tcl $(call top_section,GRID\ ECO) -- "$(TOOLS)" "$(TOP_ENV)"
 
-$(TOP_DIR)/5_2_grid.odb: THREADS = $(call threads,$(TOP),grid)
+$(TOP_DIR)/5_2_grid.odb: THREADS = $(call threads,$(TOP_LEVEL),grid)
 $(TOP_DIR)/5_2_grid.odb: $(TOP_DIR)/grid.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_GRID_INPUT) flow/run.sh $(TOP_DIR)/logs/5_2_grid.log $(OPENROAD) flow/top_grid.tcl
 
@@ -269,7 +276,7 @@ final-top: $(TOP_FINAL)
 $(TOP_DIR)/final.sum: $(TOP_ROUTED) $(LANE_DIR)/6_final.gds FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SCRIPTS) flow/final.tcl flow/gds.py flow/report.tcl -- "$(TOOLS)" "$(TOP_ENV)" "$(LANE_ENV)"
 
-$(TOP_FINAL): THREADS = $(call threads,$(TOP),grid)
+$(TOP_FINAL): THREADS = $(call threads,$(TOP_LEVEL),grid)
 $(TOP_FINAL) &: $(TOP_DIR)/final.sum
 	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_ROUTED) flow/run.sh $(TOP_DIR)/logs/6_final.log $(OPENROAD) flow/final.tcl
 	$(TOP_ENV) KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" BLOCK_GDS=$(LANE_DIR)/6_final.gds \
@@ -379,3 +386,4 @@ stage-top:
 	  flow/run.sh $(TOP_DIR)/logs/$(notdir $(basename $(SCRIPT))).log $(OPENROAD) $(SCRIPT)
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/r2.mk

@@ -2,8 +2,9 @@
 # Each step stops the run when it fails. The model's tests, the committed cases, the four-state simulation and release
 # 1.2's patched sources, its four-state simulation and its proof come first. The bench of each release with coverage
 # and mutants, one after the other, then runs beside the flow, which takes the lane through its views (the
-# top's floorplan reads them) and the top through global placement. The early runs judge the constraints on the placed
-# lane and the globally placed top, and the floorplan check holds both to the plan. scripts/ci_step.sh times each step,
+# top's floorplan reads them) and release 2.0's top through global placement. Release 1.1's top flow is frozen, and
+# make signoff rebuilds it. The early runs judge the constraints on the placed lane and release 2.0's globally placed
+# top, and the floorplan check holds both to the plan. scripts/ci_step.sh times each step,
 # records whether it passed, and prints the count and the wall time at the end or at the first step that fails.
 CI_DIR := build/ci
 CI_SIGNOFF := signoff run -j 4
@@ -21,9 +22,10 @@ ci:
 	$(CI_STEP) eco-proof $(MAKE) eco-proof
 	$(MAKE) -j2 ci-bench ci-flow || { $(CI_STEP) end; exit 1; }
 	$(CI_STEP) lane-early $(CI_SIGNOFF) signoff/csi_mac_lane.toml --early build/flow/csi_mac_lane/3_place.odb --out $(CI_DIR)/csi_mac_lane.early
-	$(CI_STEP) top-early $(CI_SIGNOFF) signoff/whistler_csi.toml --early build/flow/whistler_csi/3_gpl.odb --out $(CI_DIR)/whistler_csi.early
+	$(CI_STEP) top-early $(CI_SIGNOFF) signoff/whistler_csi_r2.toml --early build/flow/whistler_csi_r2/3_gpl.odb \
+	  --out $(CI_DIR)/whistler_csi_r2.early
 	$(CI_STEP) lane-floorplan openroad -no_init -python -exit scripts/check_floorplan.py build/flow/csi_mac_lane/3_place.odb
-	$(CI_STEP) top-floorplan openroad -no_init -python -exit scripts/check_floorplan.py build/flow/whistler_csi/3_gpl.odb
+	$(CI_STEP) top-floorplan openroad -no_init -python -exit scripts/check_floorplan.py build/flow/whistler_csi_r2/3_gpl.odb
 	$(CI_STEP) end
 
 # The bench shares no file with the flow, so it runs beside it: 4 cores for the
@@ -35,4 +37,4 @@ ci-bench:
 
 ci-flow:
 	$(CI_STEP) lane-flow $(MAKE) place-lane views-lane
-	$(CI_STEP) top-flow $(MAKE) gpl-top
+	$(CI_STEP) top-flow $(MAKE) gpl-top-r2

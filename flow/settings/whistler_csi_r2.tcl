@@ -1,0 +1,32 @@
+# Release 2.0 reads the released settings first and changes only what follows.
+source flow/settings/whistler_csi.tcl
+
+# SYNTHESIS
+
+# FLOORPLAN
+set floorplan_threads 8
+
+# PLACEMENT
+set place_threads 8
+
+# CLOCK TREE
+set tree_threads 8
+# The register tree's root is a BUFx16f from the start, as the released ECO
+# stage made it.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_head_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_head_fraction 0.0  ;# of the way from the port buffer to the root
+set clock_placed_levels 3
+
+# ROUTING
+set grt_threads 8
+
+# DETAILED ROUTE
+set route_threads 8
+
+# ECO
+set eco_threads 8
+set eco_clock_resize {}
+
+# GRID ECO
+set grid_threads 8
