@@ -299,6 +299,12 @@ power-sources: $(TOP_DIR)/5_2_grid.odb
 %.units.png: %.odb
 	$(ODB_PYTHON) flow/unit_picture.py $< $@
 
+# The core clock tree's upper levels over the unit picture, for example
+# make build/flow/whistler_csi_r2/6_final.tree.png
+%.tree.png: %.odb %.units.png
+	$(ODB_PYTHON) flow/tree_picture.py $^ $@
+.PRECIOUS: %.units.png
+
 # The routing layers of a GDS, for example make build/flow/whistler_csi/6_final.route.png
 %.route.png: %.gds
 	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1500

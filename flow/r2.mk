@@ -8,7 +8,7 @@ R2 := r2
 R2_LEVEL := $(TOP)_$(R2)
 R2_DIR := $(BUILD)/$(R2_LEVEL)
 R2_MAKE := $(MAKE) --no-print-directory TOP_LEVEL=$(R2_LEVEL) TOP_DIR=$(R2_DIR) TOP_RTL="$(ECO_RTL)" \
-  TOP_TREE_SCRIPTS="flow/top_tree_r2.tcl flow/clock_procs.tcl flow/clock_trunk.tcl" \
+  TOP_TREE_SCRIPTS="flow/top_tree_r2.tcl flow/clock_procs.tcl flow/clock_trunk.tcl flow/scan_order.tcl" \
   TOP_ECO_SCRIPTS="flow/top_eco_r2.tcl flow/top_eco.tcl"
 
 # STAGES
@@ -18,15 +18,17 @@ tree-top: $(TOP_DIR)/4_1_tree.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 grt-top: $(TOP_DIR)/5_grt.odb
 
-$(addsuffix -$(R2),$(R2_STAGES)): %-$(R2): $(ECO_DIR)/sources.done
+# The lane's views are made here, so that no two makes write them at once.
+$(addsuffix -$(R2),$(R2_STAGES)): %-$(R2): $(ECO_DIR)/sources.done $(LANE_VIEWS)
 	$(R2_MAKE) $*
 
 # SIGN-OFF
-# The lane is judged first, since the top's run reads its verdict.
+# The lane is judged while the top is built, since the top's run reads its
+# verdict.
 .PHONY: signoff-$(R2) signoff-$(TOP)-$(R2)
 signoff-$(R2):
 	status=0; \
-	$(MAKE) -k signoff-$(TOP)-$(R2) || status=1; \
+	$(MAKE) -k -j2 signoff-$(TOP)-$(R2) || status=1; \
 	$(MAKE) -k -j2 checks-$(R2) || status=1; \
 	exit $$status
 
@@ -46,9 +48,10 @@ check-timing-$(R2): final-top-$(R2) $(LANE_VIEWS) $(ALL_LIB_FILES)
 check-layout-$(R2): final-top-$(R2) $(LANE_VIEWS)
 	openroad -no_init -python -exit scripts/check_layout.py $(R2_FINAL) $(R2_CHECK_DIR)/layout_$(TOP) $(R2_DIR)/2_floorplan.odb
 
+# The tree stage orders the chains again and records them in its log.
 check-scan-$(R2): final-top-$(R2) $(LANE_VIEWS) $(TT_LIB_FILES)
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(R2_DIR)/6_final.v --lane-netlist $(LANE_DIR)/6_final.v \
-	  --stitch-log $(R2_DIR)/logs/3_2_stitch.log --out $(R2_CHECK_DIR)/scan_$(TOP)
+	  --stitch-log $(R2_DIR)/logs/4_1_tree.log --out $(R2_CHECK_DIR)/scan_$(TOP)
 
 check-xprop-$(R2): $(ECO_DIR)/sources.done
 	$(PYTHON_EXE) scripts/xprop_sim.py --design designs/$(ECO_LEVEL).json --out $(R2_CHECK_DIR)/xprop

@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/clock_procs.tcl
 source flow/clock_trunk.tcl
+source flow/scan_order.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
@@ -161,6 +162,13 @@ foreach master $clock_delay_cells guess $clock_delay_guess {
   dict set unit_delay $master $guess
 }
 balance_early_pins $pins
+
+# SCAN ORDER
+# Scan hops carried 88% of release 1.2's hold cells. Once the clock arrivals
+# stand, each chain is sorted by arrival in windows of scan_order_window
+# elements, so that its hops mostly run from a later to an earlier clock.
+order_scan_chains $::env(SCAN_CHAINS) $scan_order_window $::env(SCAN_FIRST_STAGES) $::env(BLOCK_SCAN_FLOPS)
+estimate_parasitics -placement
 
 # FIGURES
 report_clock_balance stdout

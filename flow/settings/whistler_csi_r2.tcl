@@ -17,6 +17,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_head_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_head_fraction 0.0  ;# of the way from the port buffer to the root
 set clock_placed_levels 3
+# On release 2.0's tree, windows of 8, 24 and 48 elements left 5,959, 4,627 and
+# 3,984 scan inputs under the hold margin of 15 ps (7,181 in stitch order),
+# for 5.1, 13.8 and 26.7 mm more hop wire (44.5 mm in stitch order).
+set scan_order_window 24
 
 # ROUTING
 set grt_threads 8
