@@ -285,3 +285,56 @@ The change was read against the released RTL, the floorplan and the sign-off rul
      - The 16 new flops go on ungated ``core_clk`` leaves of the result stream's state registers, a few to a leaf.
      - release 1.2's bench, gate-level simulation and the equivalence check's clock items in the
        ``whistler_csi-eco1`` sign-off run
+
+Release 2.0 change
+------------------
+
+Release 2.0 is a new layout of release 1.2's RTL with the core clock tree designed again, so its plan was read against
+the released records, the flow settings and the kit's tables in the same way, and cases were worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A clean ``make signoff`` of release 1.2 takes about 4 h 45 min (3 h 06 min for release 1.1's part, 1 h 39 min
+       for the ECO) and release 2.0's about 3 h, so the two in series do not fit a working session, and two detailed
+       routes side by side need 45.6 to 49 GB of the machine's 47 GB.
+     - serious
+     - Release 2.0 has its own target, ``make signoff-r2``, run in a clean clone of its own. Once that gives SIGNOFF
+       PASS with every own check passing, ``make signoff`` builds the lane and release 2.0 only, and one clean run of
+       it signs release 2.0 off. No two detailed routes run at once.
+     - the stage times and peak memory in release 2.0's run record
+   * - R2
+     - About 7,660 hold cells are HB4 (the kit's best delay per area at FF), and the SRAM lead can grow by only about
+       10 ps at FF before the skew window closes, since the earliest sink is already an SRAM clock pin. Removing one
+       HB4 from each of the 2,274 SRAM inputs would still leave 6.4%, so nothing in the plan reaches 5%.
+     - serious
+     - The target is at most release 1.2's 8.28%. The hold cells are broken down by endpoint kind first, which put
+       88% of them on scan inputs, so each chain is ordered by clock arrival at the tree stage. HB4 stays the
+       preferred hold cell.
+     - ``runs/release_1_2_breakdown.rst``, the layout check's hold-cell area on release 2.0's final layout
+   * - R3
+     - A power target of 104 mW is out of reach of a layout change. Of 108.24 mW, 43.5 mW are the SRAMs' stated figures,
+       47.5 mW the SRAM views' own power and 6.46 mW the unchanged lanes', and the top's standard cells draw 10.78 mW,
+       half of it in the clock tree.
+     - serious
+     - Release 2.0 is held to no more than release 1.2's power, and sign-off's power groups are recorded for both.
+     - sign-off's power figures, and the breakdown tables of both releases
+   * - R4
+     - A tap branch that the port buffer does not drive hangs on the port net, which sign-off drives with a BUFx2 at
+       about 3.7 ps per fF at SS. A second strong buffer there adds about 8.6 ps to every sink.
+     - serious
+     - The port buffer drives the trunk and one BUFx16f that heads the tap branch, and nothing else. The feeds hang
+       on that branch or below the root, never on the trunk, and their targets count the head's delay.
+     - the flat timing check's insertion on release 2.0's final layout, and the trunk's path in its run record
+   * - R5
+     - A third top flow in CI adds about 353 s to its longest branch, about 23 minutes against the 20-minute aim.
+     - minor
+     - CI takes release 2.0's top through global placement in place of release 1.1's, whose flow is frozen.
+     - CI's own timing, run alone on a clean clone

@@ -410,13 +410,18 @@ Clock tree
 The tree of each clock is built in two parts. The register tree from the port reaches the free flops, and every
 clock gate gets a subtree of its own. A gate's flops then come one gate and one subtree later than the free flops,
 and the SRAMs and lanes need their clock ahead of the flops, so these early pins are not left on the tree builder's
-leaves:
+leaves. Release 2.0 builds the tree as follows:
 
-* A strong buffer stands beside each clock pin and drives both roots.
-* Every clock gate, SRAM clock pin and lane clock pin is fed from the register tree net whose arrival, with the wire
-  to the pin, comes just before the pin's target. The net is tapped by a buffer of its own, so the register tree sees
-  one extra load, and the feed buffer and any delay cells stand beside the pin. One tap drives at most six feeds, all
-  within 60 um of each other, and relay buffers stand at most 80 um apart on the way from a tap to distant feeds.
+* A BUFx16f stands beside each clock pin. It drives the trunk to the register tree's root and one more BUFx16f beside
+  it, which heads the feed-tap branch, and nothing else. The trunk carries no tap, and the root is a BUFx16f.
+* The tree builder places the upper levels on an H-tree over the sinks' box, and legalization would put a buffer that
+  lands on a lane into the 3.9 um gap between the lanes. A buffer of the root's first three levels that stands on
+  the lanes or in the gap is moved north or south of the lanes, to the side of most of the flops below it.
+* Every clock gate, SRAM clock pin and lane clock pin is fed from the tap branch or from a register tree net below the
+  root, whichever comes, with the wire to the pin, just before the pin's target. The net is tapped by a buffer of
+  its own, so the tree sees one extra load, and the feed buffer and any delay cells stand beside the pin. One tap
+  drives at most six feeds, all within 60 um of each other, and relay buffers stand at most 120 um apart on the way
+  from a tap to distant feeds. The branch's targets count the head's delay.
 * A gate's target puts the mean of its flops on the mean of the free flops. An SRAM clock pin aims 25 ps ahead of
   that mean, and a lane clock pin ahead of it by the lane's own insertion (its SS view).
 * Leaf buffers whose flops come more than 20 ps after the mean, at the die's edges, are fed in the same way.
@@ -424,6 +429,13 @@ leaves:
   more than 50 um (half perimeter), is replaced by buffers of its size on the same parent net, each at the centre of
   a part of those flops. Levels stay as they were.
 * The feeds are measured and corrected over eight rounds, with estimated M5 wires, before timing repair.
+* Once the arrivals stand, each scan chain is sorted by clock arrival, latest first, in windows of 24 consecutive
+  elements, so that most hops run from a later to an earlier clock and need no hold cell. A chain keeps its members,
+  its ends and its path over the die window by window.
+
+Releases 1.0 to 1.2 had the taps on the trunk (five on the port buffer's net and 21 on a repair buffer's net), a
+BUFx12 root that their ECO stage made a BUFx16f, three levels of one branch in the gap between the lanes, and chains
+in the order of their stitching.
 
 The tree uses SLVT buffers, and the gates are sized to ``ICGx4`` (the RTL instantiates ``ICGx1``). Insertion at
 most 350 ps and skew at most 80 ps over every flop and SRAM clock pin of the core domain, lanes included, are the
@@ -540,6 +552,50 @@ The counter adds 16 scan flops. The data registers, which sit nearest the field,
 closed in the cycle of the handshake, so a counter on their leaf would never count. The new flops are therefore
 spread over the ungated ``core_clk`` leaves of the result stream's state registers, two to a leaf, and join the scan
 chain of the core domain that runs through ``u_result_tx.state[1]``, just ahead of that register.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.2's RTL (the released RTL with ``eco/eco1/rtl.patch``), at the same
+outline, pins, pin order, macro row, lane placement, lane abstract, grid and layers. Only the core clock tree, the
+scan order and the ECO stage's fill change (section Clock tree). The RTL, the bench and the cases stay as released,
+so both releases are measured on the same workload.
+
+Release 2.0 is built beside the released flow, which keeps building releases 1.1 and 1.2:
+
+* Its settings (``flow/settings/whistler_csi_r2.tcl``) read the released ones first and set only what changes. Its
+  tree stage runs ``flow/top_tree_r2.tcl``, and its ECO stage runs the released one with fill kept wherever no cell
+  changed (``flow/top_eco_r2.tcl``).
+* It builds into ``build/flow/whistler_csi_r2`` through the targets ``synth-top-r2`` to ``final-top-r2``, and
+  ``make signoff-r2`` judges the lane and release 2.0 with the sign-off configuration ``whistler_csi-r2`` and runs
+  the own checks on its layout (``make checks-r2``). ``make handoff-r2`` writes its views.
+
+Beside every locked limit, release 2.0 must be at least as good as release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - core insertion at SS, flops and SRAM clock pins, lanes included
+     - 348.1 ps
+     - at most 340 ps
+   * - core skew at SS and FF
+     - 65.0 ps, 51.4 ps
+     - at most 80 ps
+   * - worst setup at SS, every mode
+     - +15.0 ps
+     - at least +15.0 ps
+   * - worst hold at FF, every mode
+     - +4.2 ps
+     - at least +4.2 ps
+   * - hold-cell area
+     - 8.28%
+     - at most 8.28%
+   * - block power on the workload
+     - 108.24 mW
+     - at most 108.24 mW
 
 Budgets
 -------
