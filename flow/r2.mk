@@ -9,7 +9,7 @@ R2_LEVEL := $(TOP)_$(R2)
 R2_DIR := $(BUILD)/$(R2_LEVEL)
 R2_MAKE := $(MAKE) --no-print-directory TOP_LEVEL=$(R2_LEVEL) TOP_DIR=$(R2_DIR) TOP_RTL="$(ECO_RTL)" \
   TOP_TREE_SCRIPTS="flow/top_tree_r2.tcl flow/clock_procs.tcl flow/clock_trunk.tcl flow/scan_order.tcl" \
-  TOP_ECO_SCRIPTS="flow/top_eco_r2.tcl flow/top_eco.tcl"
+  TOP_ECO_SCRIPTS="flow/top_eco_r2.tcl flow/top_eco.tcl flow/power_recovery.tcl"
 
 # STAGES
 R2_STAGES := synth-top gpl-top place-top tree-top cts-top grt-top route-top eco-top grid-top final-top

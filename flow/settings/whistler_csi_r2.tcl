@@ -31,6 +31,12 @@ set route_threads 8
 # ECO
 set eco_threads 8
 set eco_clock_resize {}
+# Threshold-voltage recovery after the repair (ps of setup slack at SS):
+# release 1.2's worst path had +15.0 ps, and every swapped cell keeps its
+# paths eco_power_floor ps clear of the clock.
+set eco_power_slack 150.0
+set eco_power_floor 100.0
+set eco_power_rounds 12
 
 # GRID ECO
 set grid_threads 8
