@@ -4,7 +4,9 @@
 # footprint and pins, so no cell moves and no wire changes. Cells on one path
 # add up: checked only batch by batch, a trial on release 1.1's layout ended
 # at -744 ps. So every cell is swapped first, and then, round by round, every
-# swapped cell whose output is under slack_floor ps goes back to LVT.
+# swapped cell whose output is under slack_floor ps, or whose output slew is
+# over slew_max ps, goes back to LVT. Without the slew test, 93 pins of
+# release 2.0's first layout came over the kit's 320 ps at SS.
 proc logic_cell {inst} {
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_L $master] || [regexp {^(SDF|DFF|ICG|TIE|BUF|HB|DECAP|FILL|TAP)} $master]} {
@@ -32,7 +34,21 @@ proc output_slack {inst} {
   return $worst
 }
 
-proc recover_threshold_voltage {slack_min slack_floor rounds} {
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {![string is double -strict $value]} {
+        error "eco: no slew at [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set worst [expr {max($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
+proc recover_threshold_voltage {slack_min slack_floor slew_max rounds} {
   set db [ord::get_db]
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,7 +73,7 @@ proc recover_threshold_voltage {slack_min slack_floor rounds} {
     set kept {}
     set restored 0
     foreach inst $swapped {
-      if {[output_slack $inst] < $slack_floor} {
+      if {[output_slack $inst] < $slack_floor || [output_slew $inst] > $slew_max} {
         $inst swapMaster [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
         incr restored
       } else {

@@ -9,11 +9,11 @@ R2_LEVEL := $(TOP)_$(R2)
 R2_DIR := $(BUILD)/$(R2_LEVEL)
 R2_MAKE := $(MAKE) --no-print-directory TOP_LEVEL=$(R2_LEVEL) TOP_DIR=$(R2_DIR) TOP_RTL="$(ECO_RTL)" \
   TOP_TREE_SCRIPTS="flow/top_tree_r2.tcl flow/clock_procs.tcl flow/clock_trunk.tcl flow/scan_order.tcl" \
-  TOP_ECO_SCRIPTS="flow/top_eco_r2.tcl flow/top_eco.tcl flow/power_recovery.tcl"
+  TOP_ECO_SCRIPTS="flow/top_eco_r2.tcl flow/top_eco.tcl" TOP_GRID_INPUT=$(BUILD)/$(TOP)_r2/5_1_power.odb
 
 # STAGES
-R2_STAGES := synth-top gpl-top place-top tree-top cts-top grt-top route-top eco-top grid-top final-top
-.PHONY: $(addsuffix -$(R2),$(R2_STAGES)) tree-top cts-top grt-top
+R2_STAGES := synth-top gpl-top place-top tree-top cts-top grt-top route-top eco-top power-top grid-top final-top
+.PHONY: $(addsuffix -$(R2),$(R2_STAGES)) tree-top cts-top grt-top power-top
 tree-top: $(TOP_DIR)/4_1_tree.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 grt-top: $(TOP_DIR)/5_grt.odb
@@ -21,6 +21,24 @@ grt-top: $(TOP_DIR)/5_grt.odb
 # The lane's views are made here, so that no two makes write them at once.
 $(addsuffix -$(R2),$(R2_STAGES)): %-$(R2): $(ECO_DIR)/sources.done $(LANE_VIEWS)
 	$(R2_MAKE) $*
+
+# POWER STAGE
+# The threshold-voltage recovery runs on the ECO stage's database and its
+# extraction, in a session of its own, between the ECO and grid stages. The
+# stage fails if any routed net's wire differs from the ECO stage's.
+ifneq ($(TOP_LEVEL),$(TOP))
+power-top: $(TOP_DIR)/5_1_power.odb
+
+$(TOP_DIR)/power.sum: $(TOP_DIR)/5_1_eco.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SCRIPTS) flow/top_power_r2.tcl flow/power_recovery.tcl scripts/wire_compare.py \
+	  $(call top_section,ECO) -- "$(TOOLS)" "$(TOP_ENV)"
+
+$(TOP_DIR)/5_1_power.odb: THREADS = $(call threads,$(TOP_LEVEL),eco)
+$(TOP_DIR)/5_1_power.odb: $(TOP_DIR)/power.sum
+	$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT=$(TOP_DIR)/5_1_eco.odb flow/run.sh $(TOP_DIR)/logs/5_1_power.log $(OPENROAD) flow/top_power_r2.tcl
+	flow/run.sh $(TOP_DIR)/logs/5_1_power_wires.log $(ODB_PYTHON) scripts/wire_compare.py $(TOP_DIR)/5_1_eco.odb $@ \
+	  || { rm -f $@; exit 1; }
+endif
 
 # SIGN-OFF
 # The lane is judged while the top is built, since the top's run reads its

@@ -149,16 +149,3 @@ proc filler_placement {masters} {
 
 source flow/top_eco.tcl
 
-# POWER
-# Release 2.0 may draw no more than release 1.2 on the same workload, and its
-# nets came out longer. The stage's own extraction is loaded, so the recovery
-# is judged on routed wires, and the database is written again.
-# After the swaps the timer's design-wide worst slack read -1,084 ps in a trial
-# on release 1.1's layout while every path group's worst endpoint kept its
-# slack (+21.4 ps at SS for core_clk), so each group's worst endpoints are
-# reported instead.
-source flow/power_recovery.tcl
-recover_threshold_voltage $eco_power_slack $eco_power_floor $eco_power_rounds
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
-write_db $level_dir/5_1_eco.odb

@@ -230,6 +230,44 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 0
      - 61,313 (12,072)
+   * - top, release 2.0 tree trials on release 2.0's placement (tap head, upper levels, gated trees, band)
+     - ``release_2_0.rst``
+     - clock-tree stage; tree stage for A, B and F
+     - -0.4 (E, G)
+     - -0.9 (G)
+     - +14.0 (G)
+     - 0
+     -
+     - 61,313 (11,903)
+   * - top, release 2.0 with the chains ordered by clock arrival, tree and clock-tree stages
+     - ``release_2_0.rst``
+     - clock-tree stage
+     - -2.6
+     - -2.6
+     - +14.2
+     - 0
+     -
+     - 61,313 (11,674)
+   * - top, release 2.0 placement trial with the placer's repairs not kept
+     - ``release_2_0.rst``
+     - global route: stopped on ``GRT-0183`` in the design repair
+     - -0.0 (clock-tree stage)
+     - -0.0
+     - +13.6
+     -
+     -
+     - 61,313 (11,928)
+   * - top, release 2.0, first whole run: ``make signoff-r2`` in a clean clone of 325394c, fast-forwarded to
+       a230077 before the ECO stage
+     - ``release_2_0.rst``
+     - GDS; sign-off run SIGNOFF FAIL (routing, ir, drc, lvs, clocks, electrical, record); own checks: flat timing
+       failed on skew, layout, scan shift and four-state simulation passed
+     - +8.9
+     - 0
+     - +7.8
+     - 0
+     - 44,819 (sign-off routing check)
+     - 61,313 (12,117)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.

@@ -167,3 +167,121 @@ timing-driven passes weight nets without buffering them. The placer then reverte
 against +0.6 ps. The tree and clock-tree stages took it to 5,277 hold cells with the latest flop at 361.5 ps, and the
 global-route stage's design repair then stopped on ``GRT-0183`` (heap underflow during 3D maze routing, net
 ``_000494_``). The trial is not in the flow, and the first placement is release 2.0's.
+
+First whole run
+---------------
+
+``make signoff-r2`` ran in a clean clone of commit 325394c with an empty ``build/``, an empty HOME and the lock
+folder beside it (2026-12-27 14:20 to 17:41 UTC, 3 h 20 min wall). The clone was fast-forwarded to a230077 before its
+ECO stage began, so that stage ran with the threshold-voltage recovery. No input of an earlier stage differs between
+the two commits, and every earlier database equals the development tree's byte for byte up to the tree stage (the
+later stages were not built there). The lane gave ``SIGNOFF PASS csi_mac_lane: 27 passed``. The top's run ended::
+
+   SIGNOFF FAIL whistler_csi-r2 (not signed off): 23 passed; failed: routing, ir, drc, lvs, clocks, electrical, record
+   fail rules/Corner_Spacing/M3: 7198 in build/signoff/whistler_csi-r2/routing/violations.txt
+   fail drop/VSS: 2.5937 % (at most 2.5), 16.3 mV at wire14309 (83.052, 137.16)
+   fail rule/V1.M2.EN.2: 31787 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS
+   fail slew/func/TT: 73.063 ps (at most 60), u_ingest.ing_wdata[44]$_DFF_P_/CLK; 2 of 11368 pins over
+   fail slew/func/SS: 93 pins over; worst _131285_/Y 0.4141 ns (at most 0.32)
+
+``make signoff-r2`` then started the ECO stage again for its own checks, because the fast-forward had changed the
+stage's list of scripts, and it was stopped before that stage wrote anything. The own checks ran on the judged final
+layout instead (``make -o final-top-r2 checks-r2``)::
+
+   flat_timing: func SS core_clk insertion: 337.4 ps, limit 350 ps, PASS
+   flat_timing: FAIL func SS core_clk skew: 80.8 ps, limit 80 ps
+   flat_timing: FAIL func FF core_clk skew: 88.2 ps, limit 80 ps
+   layout: hold_buffer_area_pct                 7.37           < 10  PASS
+   scan_shift: PASS 16 chains, 12058 flops, verilator and icarus
+   xprop_sim: PASS no control output unknown after reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0, first whole run
+     - target
+   * - core insertion at SS
+     - 348.1 ps
+     - 337.4 ps (``u_result_tx.data_high[19]``)
+     - at most 340 ps, met
+   * - core skew at SS, FF
+     - 65.0 ps, 51.4 ps
+     - 80.8 ps, 88.2 ps (earliest an SRAM clock pin, 256.6 ps at SS)
+     - at most 80 ps, missed
+   * - worst setup at SS
+     - +15.0 ps
+     - +8.9 ps (``u_selector.sh_l_q[3]`` to ``sq_q[29]``)
+     - at least +15.0 ps, missed
+   * - worst hold at FF
+     - +4.2 ps
+     - +7.8 ps
+     - at least +4.2 ps, met
+   * - hold-cell area
+     - 8.28% (10,732 cells)
+     - 7.37% (10,068 cells at global route)
+     - at most 8.28%, met
+   * - block power on the workload
+     - 108.24 mW
+     - 108.13 mW (clock 5.56, sequential 3.21, combinational 1.88, macro 97.48)
+     - at most 108.24 mW, met
+   * - routed wire length, wire capacitance at SS
+     - 943.6 mm, 168.2 pF
+     - 1,199.2 mm, 218.4 pF
+     -
+   * - static IR drop of the top
+     - 2.06%
+     - 2.59% (VSS, at the trunk's repair buffer)
+     - at most 2.5%, missed
+   * - clock slew at TT
+     - 28.8 ps
+     - 73.1 ps at two flops of ``u_ingest.ing_wdata``
+     - at most 60 ps, missed
+   * - make signoff
+     - about 4 h 45 min
+     - 3 h 20 min to the end of the top's sign-off run
+     - about 3 h
+
+Causes, as far as they were traced:
+
+- Routing, DRC and LVS. The ECO stage wrote its database a second time after the recovery, and by then its own
+  extraction had run in the same session. The released stage writes the database before extracting, because
+  extraction changes the session's wires (its own comment). The routing check found 44,819 violations on M2 to M5
+  and the DRC 31,787 V1 enclosure markers spread over all 131 windows it drew, at the pins of swapped and unswapped
+  cells alike. A session that extracts and writes again changes the wires of every routed net (below), which
+  confirms the second write as their cause. Overlaps were ruled out (no two cells of a row overlap in
+  the final database). Eleven ``GATE.S.1`` markers lie where a BUFx16f of a gated root abuts an HB4 hold cell, and
+  were not traced.
+- Pin slew at SS. The recovery judged slack only, and an RVT cell drives its load more slowly; the worst pin,
+  ``_131285_/Y``, is the output of a swapped cell.
+- Setup. The longer nets of release 2.0's placement left +10.9 ps after the ECO stage's repair (its margin is 5 ps).
+  A trial with a 22 ps margin on the same routed database changed 10 cells and reached +12.0 ps, so the margin is not
+  the lever.
+- Skew and clock slew. The latest sinks are the result stream's ``data_high`` registers, whose gate is fed over about
+  96 um of unbuffered wire from a tap on the root's net, and the earliest are SRAM clock pins. The two slow clock pins
+  were not traced.
+- IR drop. The trunk's repair buffer (``wire14309``, a BUFx16f) and the tap head stand near x 83 um, y 137 um, at the
+  west end of the lanes' band, and the drop peaks there.
+
+- The gap between the lanes. No buffer of the upper levels stands in the lanes' band, but the routed level-2 net from
+  ``clkbuf_1_0_0_core_clk`` (x 119.6 um, y 136.5 um, south of the lanes) to the north-west group's buffer (x 103.7 um,
+  y 181.3 um) takes 41.8 um of wire through the gap, and the tap branch 17.8 um (``flow/tree_picture.py`` on the final
+  database, picture ``whistler_csi_r2_tree.png``). The tree stage moves buffers only.
+
+.. image:: whistler_csi_r2_tree.png
+   :alt: Release 2.0's core tree, port to level 3 and the tap branch, over the units of the first run's final layout
+
+Fix since the run:
+
+- The recovery now runs in a stage of its own between the ECO and grid stages (``make power-top-r2``), on the ECO
+  stage's database and its extraction, and puts back every swapped cell whose output slew is over 288 ps (10% under
+  the kit's 320 ps) as well as those under the slack floor.
+
+We checked the cause and the fix on the trial ECO database of the 22 ps margin (the same routed database), with a
+script that compares every routed net's wire, point by point, between two databases. A session that extracts the
+database and writes it again changed the wires of all 90,447 routed nets. The power stage, run on the ECO stage's
+database and extraction, swapped 39,320 of 45,527 candidate cells in three rounds (6,207 put back, 73 more than
+without the slew test), and its database keeps every net's wire (0 of 90,447 differ). The fix has not been run
+through grid, final and sign-off.

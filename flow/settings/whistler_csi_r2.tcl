@@ -31,11 +31,13 @@ set route_threads 8
 # ECO
 set eco_threads 8
 set eco_clock_resize {}
-# Threshold-voltage recovery after the repair (ps of setup slack at SS):
-# release 1.2's worst path had +15.0 ps, and every swapped cell keeps its
-# paths eco_power_floor ps clear of the clock.
+# Threshold-voltage recovery after the ECO stage (ps at SS): release 1.2's
+# worst path had +15.0 ps of setup slack, every swapped cell keeps its paths
+# eco_power_floor ps clear of the clock, and its output slew keeps the ECO
+# repair's margin of 10% under the kit's 320 ps.
 set eco_power_slack 150.0
 set eco_power_floor 100.0
+set eco_power_slew 288.0
 set eco_power_rounds 12
 
 # GRID ECO
