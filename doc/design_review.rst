@@ -325,6 +325,7 @@ the released records, the flow settings and the kit's tables in the same way, an
        half of it in the clock tree.
      - serious
      - Release 2.0 is held to no more than release 1.2's power, and sign-off's power groups are recorded for both.
+       A threshold-voltage recovery on cells with ample setup slack follows the ECO stage, without moving a cell.
      - sign-off's power figures, and the breakdown tables of both releases
    * - R4
      - A tap branch that the port buffer does not drive hangs on the port net, which sign-off drives with a BUFx2 at

@@ -558,7 +558,7 @@ Release 2.0
 
 Release 2.0 is a new layout of release 1.2's RTL (the released RTL with ``eco/eco1/rtl.patch``), at the same
 outline, pins, pin order, macro row, lane placement, lane abstract, grid and layers. Only the core clock tree, the
-scan order and the ECO stage's fill change (section Clock tree). The RTL, the bench and the cases stay as released,
+scan order (section Clock tree), the ECO stage's fill and a threshold-voltage recovery after the ECO stage change. The RTL, the bench and the cases stay as released,
 so both releases are measured on the same workload.
 
 Release 2.0 is built beside the released flow, which keeps building releases 1.1 and 1.2:
@@ -566,6 +566,10 @@ Release 2.0 is built beside the released flow, which keeps building releases 1.1
 * Its settings (``flow/settings/whistler_csi_r2.tcl``) read the released ones first and set only what changes. Its
   tree stage runs ``flow/top_tree_r2.tcl``, and its ECO stage runs the released one with fill kept wherever no cell
   changed (``flow/top_eco_r2.tcl``).
+* A stage of its own after the ECO stage (``flow/top_power_r2.tcl``) gives LVT logic cells whose outputs keep more
+  than 150 ps of setup slack at SS their RVT twins, which have the same footprint and pins. A swapped cell goes back
+  when its output falls under 100 ps of slack or its output slew over 288 ps. The stage reads the ECO stage's own
+  extraction and must leave every routed wire as it was.
 * It builds into ``build/flow/whistler_csi_r2`` through the targets ``synth-top-r2`` to ``final-top-r2``, and
   ``make signoff-r2`` judges the lane and release 2.0 with the sign-off configuration ``whistler_csi-r2`` and runs
   the own checks on its layout (``make checks-r2``). ``make handoff-r2`` writes its views.

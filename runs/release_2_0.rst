@@ -284,4 +284,55 @@ script that compares every routed net's wire, point by point, between two databa
 database and writes it again changed the wires of all 90,447 routed nets. The power stage, run on the ECO stage's
 database and extraction, swapped 39,320 of 45,527 candidate cells in three rounds (6,207 put back, 73 more than
 without the slew test), and its database keeps every net's wire (0 of 90,447 differ). The fix has not been run
-through grid, final and sign-off.
+through ``make``'s grid, final and sign-off stages in a clean run.
+
+The trial database then went through the grid and final stages and the GDS writer by hand (``make stage-top`` with
+the released scripts), and ``signoff run signoff/whistler_csi_r2.toml -D layout=...`` judged the checks that had
+failed, with ``--only routing,drc,lvs,electrical,clocks,ir,slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first whole run
+     - trial, recovery in its own stage, ECO margin 22 ps
+   * - routing
+     - 44,819 violations on M2 to M5
+     - none (only the pending row left to remove)
+   * - lvs
+     - 8 database wires missing from the GDS
+     - pass (only the pending row left to remove)
+   * - electrical, pin slew at SS
+     - 93 pins over 320 ps, worst 414 ps
+     - 1 pin, 332.6 ps at ``_131285_/Y``, an LVT ``OAI21x1`` that no swap touched, driving a pin of ``u_lane[1]``
+   * - clocks, slew at TT
+     - 73.1 ps at two flops of ``u_ingest.ing_wdata``
+     - the same
+   * - slack
+     - pass, setup +8.9 ps
+     - pass
+
+CI
+--
+
+``.ci/run`` on a clean clone of a13075d with an empty HOME, which takes release 2.0's top through global placement
+in place of release 1.1's, passed::
+
+   ci: bench            passed  240
+   ci: lane-flow        passed  329
+   ci: eco-bench        passed  217
+   ci: top-flow         passed  356
+   ci: top-early        passed  61
+   ci: 14 passed, 0 failed, 1242 s in steps, 787 s wall
+
+It ran beside the trial's partial sign-off run (4 threads), so it was not timed alone.
+
+Not run
+-------
+
+- A clean run with the recovery in its own stage, and so the switch of ``make signoff``, the release run and
+  ``make handoff-r2``.
+- The layout breakdown script on release 2.0's layout: the first run's sign-off report gives the power groups in the
+  table above, and the hold cells and insertion by piece were not broken down again.
+- The two slow clock pins at TT, the 11 ``GATE.S.1`` markers and the IR drop at the trunk's repair buffer were not
+  traced further.

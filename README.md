@@ -69,10 +69,11 @@ Closed:
 Open:
 
 - Release 2.0 is not signed off. Each miss stands in `signoff/pending` with its figure and cause.
-  - The ECO stage of the first run wrote its database again after its own extraction, which we take as the cause of
-    the routing, DRC and LVS failures. The threshold-voltage recovery now runs in a stage of its own
-    (`make power-top-r2`) and keeps every swapped cell's output slew under 288 ps. This has not been run through
-    sign-off.
+  - The ECO stage of the first run wrote its database again after its own extraction, which changes every routed
+    wire and caused the routing, DRC and LVS failures. The threshold-voltage recovery now runs in a stage of its own
+    (`make power-top-r2`), keeps every swapped cell's output slew under 288 ps and must leave every wire as it was.
+    A trial of it on the same routed database passed sign-off's routing and LVS checks and left one pin over the
+    slew limit (332.6 ps against 320 ps, a lane input). No clean run of it has been made.
   - Setup: the placement's nets are 24% longer than release 1.1's (1,199 mm routed against 944 mm), after the
     placer's last timing-driven rebuffering. A trial that kept no rebuffering stopped on `GRT-0183` at global route.
   - Skew, clock slew and IR drop need the tree's late `data_high` gate feed, two slow leaf pins and the trunk's
@@ -80,7 +81,8 @@ Open:
   - No upper-level buffer stands between the lanes, but the routed level-2 net into the north-west group still runs
     41.8 um through the gap (picture `runs/whistler_csi_r2_tree.png`).
 - Release 2.0's hand-off views, its release run and the switch of `make signoff` to it wait for a signed-off run.
-- CI took 24 minutes on 591a294 beside sign-off runs; release 2.0's CI was not timed alone in this round.
+- CI passed on a clean clone of a13075d with an empty HOME in 787 s wall (13 minutes, 14 steps), with release 2.0's
+  top in place of release 1.1's. It ran beside one partial sign-off run, not alone.
 - Mutants: the top's survivors 2, 20, 97 and 105 and the lane's 16 have no test (`runs/top_mutants.rst`,
   `runs/lane_mutants.rst`).
 
