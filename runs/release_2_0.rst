@@ -257,8 +257,8 @@ Causes, as far as they were traced:
 - Pin slew at SS. The recovery judged slack only, and an RVT cell drives its load more slowly; the worst pin,
   ``_131285_/Y``, is the output of a swapped cell.
 - Setup. The longer nets of release 2.0's placement left +10.9 ps after the ECO stage's repair (its margin is 5 ps).
-  A trial with a 22 ps margin on the same routed database changed 10 cells and reached +12.0 ps, so the margin is not
-  the lever.
+  A trial with a 22 ps margin on the same routed database changed 10 cells and reached +12.0 ps in the stage's own
+  report and +15.4 ps in sign-off (below).
 - Skew and clock slew. The latest sinks are the result stream's ``data_high`` registers, whose gate is fed over about
   96 um of unbuffered wire from a tap on the root's net, and the earliest are SRAM clock pins. The two slow clock pins
   were not traced.
@@ -309,8 +309,17 @@ failed, with ``--only routing,drc,lvs,electrical,clocks,ir,slack``:
      - 73.1 ps at two flops of ``u_ingest.ing_wdata``
      - the same
    * - slack
-     - pass, setup +8.9 ps
-     - pass
+     - pass, setup +8.9 ps, hold +7.8 ps
+     - pass, setup +15.4 ps, hold +7.8 ps
+   * - drc
+     - 31,787 V1.M2.EN.2 markers and five more rules beyond a stock block's
+     - pass (only the pending row left to remove)
+   * - ir
+     - VSS 2.59% at ``wire14309``
+     - VSS 2.52% at ``wire14309``
+
+The 22 ps margin is release 2.0's setting from here on (``eco_setup_margin``). The own checks, skew among them, were
+not run on the trial.
 
 CI
 --

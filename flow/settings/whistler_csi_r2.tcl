@@ -31,6 +31,10 @@ set route_threads 8
 # ECO
 set eco_threads 8
 set eco_clock_resize {}
+# Release 2.0's first whole run left +10.9 ps after the repair at the released
+# 5 ps margin (+8.9 ps in sign-off). At 22 ps the same routed database came to
+# +12.0 ps in the stage and +15.4 ps in sign-off, against release 1.2's +15.0 ps.
+set eco_setup_margin 22.0
 # Threshold-voltage recovery after the ECO stage (ps at SS): release 1.2's
 # worst path had +15.0 ps of setup slack, every swapped cell keeps its paths
 # eco_power_floor ps clear of the clock, and its output slew keeps the ECO

@@ -72,10 +72,12 @@ Open:
   - The ECO stage of the first run wrote its database again after its own extraction, which changes every routed
     wire and caused the routing, DRC and LVS failures. The threshold-voltage recovery now runs in a stage of its own
     (`make power-top-r2`), keeps every swapped cell's output slew under 288 ps and must leave every wire as it was.
-    A trial of it on the same routed database passed sign-off's routing and LVS checks and left one pin over the
-    slew limit (332.6 ps against 320 ps, a lane input). No clean run of it has been made.
+    A trial of it on the same routed database, with the ECO stage's setup margin at 22 ps, passed sign-off's
+    routing, DRC, LVS and slack checks (setup +15.4 ps) and left one pin over the slew limit (332.6 ps against
+    320 ps, a lane input), the two clock pins and IR drop at 2.52%. No clean run of it has been made.
   - Setup: the placement's nets are 24% longer than release 1.1's (1,199 mm routed against 944 mm), after the
     placer's last timing-driven rebuffering. A trial that kept no rebuffering stopped on `GRT-0183` at global route.
+    The ECO stage's setup margin is now 22 ps.
   - Skew, clock slew and IR drop need the tree's late `data_high` gate feed, two slow leaf pins and the trunk's
     repair buffer to be reworked.
   - No upper-level buffer stands between the lanes, but the routed level-2 net into the north-west group still runs
