@@ -558,7 +558,8 @@ Release 2.0
 
 Release 2.0 is a new layout of release 1.2's RTL (the released RTL with ``eco/eco1/rtl.patch``), at the same
 outline, pins, pin order, macro row, lane placement, lane abstract, grid and layers. Only the core clock tree, the
-scan order (section Clock tree), the ECO stage's fill and a threshold-voltage recovery after the ECO stage change. The RTL, the bench and the cases stay as released,
+scan order (section Clock tree), the ECO stage's fill, clock resizes and mends, and a threshold-voltage recovery
+after the ECO stage change. The RTL, the bench and the cases stay as released,
 so both releases are measured on the same workload.
 
 Release 2.0 is built beside the released flow, which keeps building releases 1.1 and 1.2:
@@ -566,6 +567,13 @@ Release 2.0 is built beside the released flow, which keeps building releases 1.1
 * Its settings (``flow/settings/whistler_csi_r2.tcl``) read the released ones first and set only what changes. Its
   tree stage runs ``flow/top_tree_r2.tcl``, and its ECO stage runs the released one with fill kept wherever no cell
   changed (``flow/top_eco_r2.tcl``).
+* The ECO stage resizes eight clock cells that set the core skew (``eco_clock_resize``): three drivers of the latest
+  sinks' branches become BUFx16f, and the feeds of ``u_chan[0]`` and ``u_chan[1]``, the earliest sinks at FF, take a
+  heavier threshold-voltage flavour in their last cells. After its repair and before its legalization it makes
+  three mends on the routed layout's extraction: a buffer beside the driver of a net over 300 ps of slew at SS,
+  which its repair times without wires; a buffer for the register clock pins of a net over 50 ps of clock slew at
+  SS; and the clock cells of the first row under and over each lane placed again outside that row, whose VSS rail
+  the M5 straps do not reach.
 * A stage of its own after the ECO stage (``flow/top_power_r2.tcl``) gives LVT logic cells whose outputs keep more
   than 150 ps of setup slack at SS their RVT twins, which have the same footprint and pins. A swapped cell goes back
   when its output falls under 100 ps of slack or its output slew over 288 ps. The stage reads the ECO stage's own

@@ -147,5 +147,207 @@ proc filler_placement {masters} {
   unset ::lifted_fill
 }
 
-source flow/top_eco.tcl
+# MENDS BEFORE LEGALIZATION
+# Three mends run after the released stage's repair, just before it legalizes
+# the new and changed cells, on the routed layout's extraction that the stage
+# read at its start. The design repair times the nets that it changes without
+# wires (EST-0027), and on release 2.0's first routed layout it left
+# _131285_/Y, an OAI21x1 that drives both lanes' in_clear over 150 um of wire,
+# at 333.6 ps at SS, which sign-off read as 332.6 ps against 320.
+# - Slew: a net whose driver or load pins are over eco_mend_slew ps gets an
+#   eco_mend_buffer beside its driver, which then drives all of its loads.
+# - Clock slew: the tree builder hung two registers of u_ingest.ing_wdata
+#   directly on a level-3 net of 147 um, and sign-off read 73.1 ps at TT
+#   against 60 ps (79.2 ps at SS; every other register clock pin is under
+#   37 ps at SS). Register clock pins over eco_mend_clock_slew ps get one
+#   eco_mend_clock_buffer for each net, at the pins' centre.
+# - Rail: the VSS rail of the first row under each lane ends short of the M5
+#   straps, which stop 0.42 um below it, so that row is fed along its rail from
+#   beyond the lane. Its clock buffers drew 25 uW within 6 um and gave the top
+#   its worst drop, 2.52% at the trunk's repair buffer wire14309 against 2.5%;
+#   with five of them placed 8 rows lower the drop read 2.06% (release 1.2:
+#   2.06%, at a relay in the same row). The cells that drive clock nets in the
+#   first row under and over each eco_edge_masters instance are placed again
+#   with the new cells, while those rows are blocked.
+rename detailed_placement detailed_placement_of_kit
 
+proc detailed_placement {args} {
+  eco_mend_slew
+  eco_mend_clock_slew
+  set blockages [eco_clear_edge_rows]
+  set failed [catch {detailed_placement_of_kit {*}$args} message]
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+proc sta_pin {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "eco: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] not found by name"
+  }
+  return $pin
+}
+
+proc pin_slew {pin} {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || ![string is double $slew]} {
+    return 0.0
+  }
+  return $slew
+}
+
+proc eco_mend_slew {} {
+  set block [ord::get_db_block]
+  set mended 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    # Load pins are read only where the driver is within 100 ps of the bar.
+    set driver_pin [sta_pin $driver]
+    set worst [pin_slew $driver_pin]
+    set worst_pin [get_full_name $driver_pin]
+    if {$worst <= $::eco_mend_slew - 100.0} {
+      continue
+    }
+    set pins [lmap iterm $loads {sta_pin $iterm}]
+    foreach pin $pins {
+      set slew [pin_slew $pin]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if {$worst <= $::eco_mend_slew} {
+      continue
+    }
+    set location [[$driver getInst] getLocation]
+    set name eco_slew_[incr mended]
+    insert_buffer -buffer_cell $::eco_mend_buffer -net [get_nets [$net getName]] -load_pins $pins \
+      -location [lmap v $location {ord::dbu_to_microns $v}] -buffer_name $name -net_name ${name}_net
+    puts "eco: slew [format %.1f $worst] ps at $worst_pin, $::eco_mend_buffer $name beside [[$driver getInst] getName]"
+  }
+  puts "eco: $mended nets over $::eco_mend_slew ps of slew mended"
+}
+
+proc eco_mend_clock_slew {} {
+  set block [ord::get_db_block]
+  set over [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew $pin]
+    if {$slew <= $::eco_mend_clock_slew} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend over [[$iterm getNet] getName] [list $pin $iterm $slew]
+  }
+  set mended 0
+  dict for {net_name items} $over {
+    set xs 0
+    set ys 0
+    foreach item $items {
+      lassign [[lindex $item 1] getAvgXY] - x y
+      incr xs $x
+      incr ys $y
+      puts "eco: clock slew [format %.1f [lindex $item 2]] ps at [get_full_name [lindex $item 0]] on $net_name"
+    }
+    set n [llength $items]
+    set location [list [ord::dbu_to_microns [expr {$xs / $n}]] [ord::dbu_to_microns [expr {$ys / $n}]]]
+    set name eco_clock_slew_[incr mended]
+    insert_buffer -buffer_cell $::eco_mend_clock_buffer -net [get_nets $net_name] \
+      -load_pins [lmap item $items {lindex $item 0}] -location $location -buffer_name $name -net_name ${name}_net
+    # The buffer and its net take the names given, with a number appended.
+    set net [[lindex $items 0 1] getNet]
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || [[$inst getMaster] getName] ne $::eco_mend_clock_buffer} {
+      error "eco: the clock slew buffer $name does not drive [get_full_name [lindex $items 0 0]]"
+    }
+    $net setSigType CLOCK
+    puts "eco: $::eco_mend_clock_buffer [$inst getName] at $location um drives $n register clock pins of $net_name on [$net getName]"
+  }
+  puts "eco: $mended clock nets with register clock pins over $::eco_mend_clock_slew ps mended"
+}
+
+proc eco_clear_edge_rows {} {
+  set block [ord::get_db_block]
+  set blockages {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::eco_edge_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    set below {}
+    set above {}
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      if {[$r xMax] <= [$box xMin] || [$r xMin] >= [$box xMax]} {
+        continue
+      }
+      if {[$r yMax] <= [$box yMin] && ($below eq {} || [$r yMax] > [lindex $below 1])} {
+        set below [list [$r yMin] [$r yMax]]
+      }
+      if {[$r yMin] >= [$box yMax] && ($above eq {} || [$r yMin] < [lindex $above 0])} {
+        set above [list [$r yMin] [$r yMax]]
+      }
+    }
+    if {$below eq {} || $above eq {}} {
+      error "eco: no row under or over [$inst getName]"
+    }
+    foreach strip [list $below $above] {
+      lassign $strip y0 y1
+      foreach cell [$block getInsts] {
+        set c [$cell getBBox]
+        if {[$c yMin] != $y0 || [$c xMax] <= [$box xMin] || [$c xMin] >= [$box xMax]} {
+          continue
+        }
+        if {[[$cell getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set clock 0
+        foreach iterm [$cell getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock 1
+          }
+        }
+        if {$clock} {
+          $cell setPlacementStatus PLACED
+          incr moved
+          puts "eco: [$cell getName] ([[$cell getMaster] getName]) leaves the row at [ord::dbu_to_microns $y0] um by [$inst getName]"
+        }
+      }
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1]
+    }
+  }
+  puts "eco: $moved clock cells placed again out of the rows by [join $::eco_edge_masters {, }]"
+  return $blockages
+}
+
+source flow/top_eco.tcl

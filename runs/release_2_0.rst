@@ -321,6 +321,97 @@ failed, with ``--only routing,drc,lvs,electrical,clocks,ir,slack``:
 The 22 ps margin is release 2.0's setting from here on (``eco_setup_margin``). The own checks, skew among them, were
 not run on the trial.
 
+Second trial: clock resizes and mends in the ECO stage
+------------------------------------------------------
+
+The first trial left the pin slew, the clock slew at TT and the IR drop, and the own check's skew stood at 80.8 ps
+at SS and 88.2 ps at FF. We traced each on the first run's routed database and its sign-off reports:
+
+- Pin slew. ``_131285_`` (OAI21x1, the largest of its kind) drives ``in_clear`` of both lanes over about 150 um of
+  wire (26.0 fF). The ECO stage's own extraction gave 333.6 ps at its output and 352.4 ps at the lane pin, so it was
+  not an extraction difference. The stage's design repair times the nets that it might change without wires
+  (``EST-0027``, wire load models), saw no miss there and left it.
+- Clock slew. The tree builder hung ``u_ingest.ing_wdata[44]`` and ``ing_wdata[9]`` straight on the level-3 net
+  ``clknet_3_2_0_u_ingest.held_clk`` (147 um of wire, five leaf buffers besides), and sign-off read 73.1 and 69.7 ps
+  at TT (79.2 and 76.0 ps at SS). Every other register clock pin was under 30 ps at TT.
+- IR drop. The drop was local. In the 10 um square around ``wire14309`` release 1.2's worst was 3.75 mV and release
+  2.0's 15.9 mV. That cell and ``clkrelay_early_77950_6_1`` (13 uW each) stand in the first row under
+  ``u_lane[0]``, whose VSS rail at y 137.16 um the M5 straps do not reach (they stop at 136.74 um under the lanes),
+  so that rail is fed along its length from beyond the lane. Release 1.2's worst point was a relay in the same row.
+  Sign-off's IR check on a copy of the final database with the five cells of that row above 1 uW moved eight rows
+  lower, and no other change, read 2.06%, with the worst point at an SRAM.
+- Skew. At SS the latest sinks were the ``data_high`` registers and ``u_scheduler.pending_sinr_scale[8]``, behind a
+  tap on the root's net (``clktap_early_79398_1``), a 43 fF level-2 net of the ``data_high`` gate and a 96 fF level-1
+  net of the pending gate, each driven by a BUFx12. At FF the earliest sinks were the clock pins of ``u_chan[0]`` and
+  ``u_chan[1]`` (151.4 and 157.4 ps, against 169.9 ps for the next SRAM), behind feeds padded with HB cells that
+  speed up more at FF than the buffers of the tree.
+
+We judged skew changes with the flat timing check itself, on netlists of the trial's final database with cells
+resized and the same SPEF, since a resize keeps every net. SS and FF, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - skew SS, FF (ps)
+     - earliest at FF
+     - SRAM hold at FF
+   * - none (trial's final database)
+     - 80.8, 88.2
+     - 151.4 ps, ``u_chan[0]``
+     - 32.2, 26.5 ps (``u_chan[0]``, ``u_chan[1]``)
+   * - the three drivers become BUFx16f
+     - 75.8, 81.8
+     - 151.4 ps
+     -
+   * - and the two feeds' last pad an RVT BUFx2
+     - 75.8, 79.2
+     - 154.0 ps
+     -
+   * - and their feed buffers LVT
+     - 75.8, 77.2
+     - 156.1 ps
+     -
+   * - and ``u_chan[0]``'s HB3 RVT (taken)
+     - 75.8, 71.5
+     - 161.7 ps
+     - 21.2, 21.7 ps
+   * - every pad of both feeds RVT
+     - 75.8, not run
+     -
+     - SS hold 6.0 ps at ``u_chan[1]``, rejected
+
+The worst setup and hold of the flat check stayed at +14.9 and +7.5 ps for each of them, bar the last.
+
+Fixes, all in the ECO stage, so that every earlier stage and database stays as it was:
+
+- ``eco_clock_resize`` lists the eight cells of the taken row. The released stage resizes them ahead of its repair.
+- After the repair and before the legalization, ``flow/top_eco_r2.tcl`` mends, on the extraction that the stage read
+  at its start: every net with a driver or load over 300 ps at SS gets a BUFx6f beside its driver; the register clock
+  pins over 50 ps at SS get a BUFx4f for each net at their centre; and the cells that drive clock nets in the first
+  row under and over each lane are placed again with the new cells, while those rows are blocked for the
+  legalization.
+
+The ECO stage then ran on the first run's routed database with the working tree's scripts and settings (``make
+stage-top``, 8 threads), followed by the power, grid and final stages, the GDS writer, the own timing and layout
+checks and a whole sign-off run with ``-D layout=``:
+
+- The stage resized the eight cells, buffered two nets (``_131285_``'s, 355.4 ps at the lane pin, and one load at
+  305.4 ps) and the two ``ing_wdata`` clock pins, and moved 14 clock cells out of the rows by the lanes, 13 under
+  them and one over. Its repair added 46 cells and changed 19. It kept 167,931 of 168,037 fill cells, the global
+  router took up the wires of 119 nets, and one detailed route left no violation. Its own report read setup
+  +16.0 ps and hold +5.4 ps.
+- The power stage swapped 39,303 cells, and every routed net kept its wire.
+- The whole sign-off run ended ``SIGNOFF FAIL``, 23 passed, where each failure was only a pending row with nothing
+  under it (routing, ir, drc, lvs, clocks, electrical, record): setup +16.9 ps, hold +5.5 ps, power 108.13 mW, IR
+  drop 2.06%, clock slew 30.2 ps at TT, no pin over the slew limit. Its ``--record`` wrote release 2.0's figures to
+  ``runs/signoff.csv``.
+- The flat timing check: insertion 331.4 ps at SS, skew 75.8 ps at SS, 76.7 ps at FF and 66.8 ps at TT, hold
+  +5.5 ps at FF (``ing_wdata[24]`` to a scan input, on the branch whose net lost the two clock pins after the hold
+  repair). The layout check: hold cells 7.37%, SLVT 3.07% of cells.
+
+The rows of those sign-off checks and the setup and skew rows were taken out of ``signoff/pending``.
+
 CI
 --
 

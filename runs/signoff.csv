@@ -44,3 +44,19 @@ whistler_csi-eco1,setup_slack_ns,0.014992
 whistler_csi-eco1,synth_cells,74828
 whistler_csi-eco1,timed_endpoints,51314
 whistler_csi-eco1,wire_length_um,943603
+whistler_csi-r2,bench_read_latency_cycles,3
+whistler_csi-r2,bench_row_update_cycles,512
+whistler_csi-r2,bench_select_cycles,2673
+whistler_csi-r2,cell_area_um2,12117.3
+whistler_csi-r2,core_area_um2,61312.6
+whistler_csi-r2,die_area_um2,62409.3
+whistler_csi-r2,excepted_endpoints,608
+whistler_csi-r2,exceptions,16
+whistler_csi-r2,hold_slack_ns,0.005534
+whistler_csi-r2,max_delays_ns,1.25
+whistler_csi-r2,period_ns,1.25
+whistler_csi-r2,power_mw,108.128
+whistler_csi-r2,setup_slack_ns,0.016861
+whistler_csi-r2,synth_cells,74828
+whistler_csi-r2,timed_endpoints,51338
+whistler_csi-r2,wire_length_um,1.19928e+06
