@@ -310,17 +310,25 @@ power-sources: $(TOP_DIR)/5_2_grid.odb
 	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1500
 
 # SIGNOFF
-# Every level is rebuilt from its sources, the lane first, since the top
-# reads its views, and release 1.2's ECO on the top's final database. Each
-# top's run reads the lane's verdict, so the lane is judged first, and the
-# release's top is judged while the ECO stage runs. The project's own checks
-# run on both top layouts even when a sign-off run fails, and make fails if
-# any of them did. After a change that moves the recorded figures,
-# SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
+# Release 2.0 is the release: make signoff rebuilds the lane and release 2.0's
+# top from their sources, judges both and runs release 2.0's own checks
+# (make signoff-r2, flow/r2.mk).
+#
+# Release 1.2 stays buildable as make signoff-1.2. Every level is rebuilt from
+# its sources, the lane first, since the top reads its views, and release
+# 1.2's ECO on the top's final database. Each top's run reads the lane's
+# verdict, so the lane is judged first, and the release's top is judged while
+# the ECO stage runs. The project's own checks run on both top layouts even
+# when a sign-off run fails, and make fails if any of them did. After a change
+# that moves the recorded figures, SIGNOFF_ARGS=--record writes them to
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUNS := signoff-$(LANE) signoff-$(TOP) signoff-$(TOP)-eco1
-.PHONY: $(SIGNOFF_RUNS)
+.PHONY: $(SIGNOFF_RUNS) signoff-1.2
 signoff:
+	$(MAKE) --no-print-directory signoff-r2
+
+signoff-1.2:
 	status=0; \
 	$(MAKE) -k -j3 $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) -k -j2 checks checks-eco1 || status=1; \

@@ -25,8 +25,13 @@ handoff_need = for file in $(1); do test -s $$file || { echo "handoff: $$file is
 # Final-stage folder of a level, by design name
 handoff_level = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
 
-.PHONY: handoff handoff-eco1
-handoff: $(HANDOFF_DIR)/manifest.txt .WAIT handoff-eco1
+# make handoff writes the release's views, release 2.0's (make handoff-r2,
+# flow/r2.mk); make handoff-1.2 writes release 1.1's and release 1.2's.
+.PHONY: handoff handoff-1.2 handoff-eco1
+handoff:
+	$(MAKE) --no-print-directory handoff-r2
+
+handoff-1.2: $(HANDOFF_DIR)/manifest.txt .WAIT handoff-eco1
 
 # INPUTS
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_TOP_DIR) $(LANE_DIR),$(addprefix $(level)/6_final.,odb def v spef gds)) \
