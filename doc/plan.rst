@@ -510,7 +510,7 @@ Release 1.1 is signed off and handed over, so its sources and its database must 
 as follows:
 
 * The released RTL, which is locked, the bench, the committed cases in ``tests/cases`` and the flow scripts are left
-  as released, and ``make signoff`` still rebuilds release 1.1 from them.
+  as released, and ``make signoff-1.2`` still rebuilds release 1.1 from them.
 * The RTL change is the patch ``eco/eco1/rtl.patch`` and the bench change is ``eco/eco1/bench.patch``.
   ``make eco-sources`` applies both to copies under ``build/eco1``.
 * The model gives both behaviours, chosen by release. Release 1.2's cases are written by the same generator into
@@ -580,7 +580,9 @@ Release 2.0 is built beside the released flow, which keeps building releases 1.1
   extraction and must leave every routed wire as it was.
 * It builds into ``build/flow/whistler_csi_r2`` through the targets ``synth-top-r2`` to ``final-top-r2``, and
   ``make signoff-r2`` judges the lane and release 2.0 with the sign-off configuration ``whistler_csi-r2`` and runs
-  the own checks on its layout (``make checks-r2``). ``make handoff-r2`` writes its views.
+  the own checks on its layout (``make checks-r2``). ``make handoff-r2`` writes its views. Release 2.0 is the
+  release: ``make signoff`` and ``make handoff`` run those two, and ``make signoff-1.2`` and ``make handoff-1.2``
+  rebuild and write release 1.2.
 
 Beside every locked limit, release 2.0 must be at least as good as release 1.2:
 

@@ -3,7 +3,7 @@
 # 1.2's patched sources, its four-state simulation and its proof come first. The bench of each release with coverage
 # and mutants, one after the other, then runs beside the flow, which takes the lane through its views (the
 # top's floorplan reads them) and release 2.0's top through global placement. Release 1.1's top flow is frozen, and
-# make signoff rebuilds it. The early runs judge the constraints on the placed lane and release 2.0's globally placed
+# make signoff-1.2 rebuilds it. The early runs judge the constraints on the placed lane and release 2.0's globally placed
 # top, and the floorplan check holds both to the plan. scripts/ci_step.sh times each step,
 # records whether it passed, and prints the count and the wall time at the end or at the first step that fails.
 CI_DIR := build/ci
