@@ -268,6 +268,27 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 44,819 (sign-off routing check)
      - 61,313 (12,117)
+   * - top, release 2.0, second trial: the ECO stage with clock resizes and mends, power, grid and final stages on
+       the first whole run's routed database (working tree of 89dd7ae)
+     - ``release_2_0.rst``
+     - GDS; sign-off run: every failure a pending row with nothing under it; own flat timing and layout checks
+       passed (skew 75.8 ps at SS, 76.7 ps at FF)
+     - +16.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 61,313 (12,117)
+   * - top, release 2.0, second whole run: ``make signoff-r2`` in a clean clone of 86c0953, fast-forwarded to
+       89dd7ae during the route stage
+     - ``release_2_0.rst``
+     - GDS; sign-off runs SIGNOFF PASS (lane 27 passed, top 30 passed); own checks passed
+     - +16.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 61,313 (12,117)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.
