@@ -309,7 +309,8 @@ the released records, the flow settings and the kit's tables in the same way, an
      - Release 2.0 has its own target, ``make signoff-r2``, run in a clean clone of its own. Once that gives SIGNOFF
        PASS with every own check passing, ``make signoff`` builds the lane and release 2.0 only, and one clean run of
        it signs release 2.0 off. No two detailed routes run at once.
-     - the stage times and peak memory in release 2.0's run record
+     - the stage times and peak memory in release 2.0's run record: its second whole run, ``make signoff-r2`` in a
+       clean clone, took 2 h 52 min with a peak of 26.7 GB, and no other detailed route ran beside its own
    * - R2
      - About 7,660 hold cells are HB4 (the kit's best delay per area at FF), and the SRAM lead can grow by only about
        10 ps at FF before the skew window closes, since the earliest sink is already an SRAM clock pin. Removing one
@@ -318,7 +319,8 @@ the released records, the flow settings and the kit's tables in the same way, an
      - The target is at most release 1.2's 8.28%. The hold cells are broken down by endpoint kind first, which put
        88% of them on scan inputs, so each chain is ordered by clock arrival at the tree stage. HB4 stays the
        preferred hold cell.
-     - ``runs/release_1_2_breakdown.rst``, the layout check's hold-cell area on release 2.0's final layout
+     - ``runs/release_1_2_breakdown.rst``, the layout check's hold-cell area on release 2.0's final layout (7.37%
+       in the second whole run), and release 2.0's breakdown in its run record
    * - R3
      - A power target of 104 mW is out of reach of a layout change. Of 108.24 mW, 43.5 mW are the SRAMs' stated figures,
        47.5 mW the SRAM views' own power and 6.46 mW the unchanged lanes', and the top's standard cells draw 10.78 mW,
@@ -326,16 +328,18 @@ the released records, the flow settings and the kit's tables in the same way, an
      - serious
      - Release 2.0 is held to no more than release 1.2's power, and sign-off's power groups are recorded for both.
        A threshold-voltage recovery on cells with ample setup slack follows the ECO stage, without moving a cell.
-     - sign-off's power figures, and the breakdown tables of both releases
+     - sign-off's power figures (108.13 mW in release 2.0's second whole run), and the breakdown tables of both
+       releases
    * - R4
      - A tap branch that the port buffer does not drive hangs on the port net, which sign-off drives with a BUFx2 at
        about 3.7 ps per fF at SS. A second strong buffer there adds about 8.6 ps to every sink.
      - serious
      - The port buffer drives the trunk and one BUFx16f that heads the tap branch, and nothing else. The feeds hang
        on that branch or below the root, never on the trunk, and their targets count the head's delay.
-     - the flat timing check's insertion on release 2.0's final layout, and the trunk's path in its run record
+     - the flat timing check's insertion on release 2.0's final layout (331.4 ps at SS in the second whole run),
+       and the trunk's path in its run record
    * - R5
      - A third top flow in CI adds about 353 s to its longest branch, about 23 minutes against the 20-minute aim.
      - minor
      - CI takes release 2.0's top through global placement in place of release 1.1's, whose flow is frozen.
-     - CI's own timing, run alone on a clean clone
+     - CI's own timing, run alone on a clean clone: 856 s of ``make ci`` on d8d5e1b (release 2.0's run record)

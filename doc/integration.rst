@@ -21,6 +21,48 @@ build wrote the views (at 92fa8a0; at db1c6a7 it found them up to date). Release
 ``runs/release_1_0.rst``) delivered the eleventh routing run's layout, with core insertion 349.6 ps at SS against
 348.1 ps here, and is superseded; its views and figures differ from those below.
 
+Release 2.0
+-----------
+
+Release 2.0 is the release delivered now. It is a new layout of release 1.2's RTL: ports, pins, pin order, outline,
+macro row, the lanes' placement and abstract, the grid and the layers are those of release 1.2, and the core clock
+tree, the scan order and the placement of the standard cells are new (specification, sections Clock tree and
+Release 2.0; ``runs/release_2_0.rst``). For integration it differs from release 1.2 in these figures, from the second
+whole run of ``make signoff-r2`` (sign-off run of ``whistler_csi-r2`` and ``make checks-r2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - setup at SS, sign-off
+     - +15.0 ps
+     - +16.9 ps
+   * - hold at FF, sign-off
+     - +4.2 ps
+     - +5.5 ps
+   * - core insertion and skew at SS, flat
+     - 348.1 ps, 65.0 ps
+     - 331.4 ps, 75.8 ps
+   * - core skew at FF, flat
+     - 51.4 ps
+     - 76.7 ps
+   * - scan chains
+     - 16 chains, 12,052 flops, in stitch order
+     - 16 chains, 12,058 flops, ordered by clock arrival, lengths 330 to 795
+   * - power on the workload
+     - 108.24 mW
+     - 108.13 mW
+   * - static IR drop of the top
+     - 2.06%
+     - 2.06%
+
+Its views are in ``build/handoff_r2``, written by ``make handoff`` (which runs ``make handoff-r2``) as described
+under Delivered views, and its per-macro clock table is ``runs/whistler_csi_r2_macro_clock.rst``. Scan test
+patterns must be generated again for release 2.0, since the order of the flops in each chain changed. The rest of
+these notes holds for every release, with release 1.1's figures.
+
 Release 1.2
 -----------
 

@@ -282,7 +282,8 @@ typical-only views, so top-level figures are estimates.
    * - top, release 2.0, second whole run: ``make signoff-r2`` in a clean clone of 86c0953, fast-forwarded to
        89dd7ae during the route stage
      - ``release_2_0.rst``
-     - GDS; sign-off runs SIGNOFF PASS (lane 27 passed, top 30 passed); own checks passed
+     - GDS; sign-off runs SIGNOFF PASS (lane 27 passed, top 30 passed); own checks passed; release runs of both
+       levels SIGNOFF PASS and ``make handoff`` after the switch, at d8d5e1b
      - +16.9
      - 0
      - +5.5

@@ -262,16 +262,18 @@ Causes, as far as they were traced:
 - Skew and clock slew. The latest sinks are the result stream's ``data_high`` registers, whose gate is fed over about
   96 um of unbuffered wire from a tap on the root's net, and the earliest are SRAM clock pins. The two slow clock pins
   were not traced.
-- IR drop. The trunk's repair buffer (``wire14309``, a BUFx16f) and the tap head stand near x 83 um, y 137 um, at the
-  west end of the lanes' band, and the drop peaks there.
+- IR drop. The trunk's repair buffer (``wire14309``, a BUFx12f) stands near x 83 um, y 137 um, at the west end of
+  the lanes' band, and the drop peaks there.
 
 - The gap between the lanes. No buffer of the upper levels stands in the lanes' band, but the routed level-2 net from
   ``clkbuf_1_0_0_core_clk`` (x 119.6 um, y 136.5 um, south of the lanes) to the north-west group's buffer (x 103.7 um,
   y 181.3 um) takes 41.8 um of wire through the gap, and the tap branch 17.8 um (``flow/tree_picture.py`` on the final
-  database, picture ``whistler_csi_r2_tree.png``). The tree stage moves buffers only.
+  database). The tree stage moves buffers only. The picture below is drawn from the second whole run's final
+  database, where the same net takes 41.0 um of the gap; release 1.2's tree had 39.0 um of level-2, 42.2 um of
+  level-3 and 47.8 um of tap-branch wire and two buffers in the gap.
 
 .. image:: whistler_csi_r2_tree.png
-   :alt: Release 2.0's core tree, port to level 3 and the tap branch, over the units of the first run's final layout
+   :alt: Release 2.0's core tree, port to level 3 and the tap branch, over the units of the second run's final layout
 
 Fix since the run:
 
@@ -412,27 +414,213 @@ checks and a whole sign-off run with ``-D layout=``:
 
 The rows of those sign-off checks and the setup and skew rows were taken out of ``signoff/pending``.
 
+Second whole run
+----------------
+
+``make signoff-r2`` ran in a clean clone of commit 86c0953 with an empty ``build/``, an empty HOME and the lock
+folder beside it (2026-12-27 19:06:17 to 21:58:42 UTC, 2 h 52 min wall, ``/usr/bin/time``: peak resident memory
+26.7 GB). The clone was fast-forwarded to 89dd7ae at 20:25, while its route stage ran and before its ECO stage
+began, so that the ECO stage and both sign-off runs ran with the second trial's scripts, settings, pending list and
+recorded figures. No input of an earlier stage differs between the two commits. Every database up to the routed one
+(``3_place``, ``4_1_tree``, ``4_cts``, ``5_grt``, ``5_route``) equals the first whole run's byte for byte, and after
+the run ``make final-top-r2 views-lane`` at 89dd7ae in the clone changed no stamp and redid no stage. The ECO stage
+took the same steps as the second trial, with the same counts (eight resizes, two slew and one clock-slew buffers,
+14 clock cells moved, 167,931 fill cells kept, 119 nets rerouted, no violation left). The runs ended::
+
+   SIGNOFF PASS csi_mac_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS whistler_csi-r2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: func SS core_clk insertion: 331.4 ps, limit 350 ps, PASS
+   flat_timing: func SS core_clk skew: 75.8 ps, limit 80 ps, PASS
+   flat_timing: func FF core_clk skew: 76.7 ps, limit 80 ps, PASS
+   layout: whistler_csi: all passed, report in build/checks/r2/layout_whistler_csi
+   scan_shift: PASS 16 chains, 12058 flops, verilator and icarus
+   xprop_sim: PASS no control output unknown after reset
+   make signoff-r2 rc=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0, first whole run
+     - release 2.0, second whole run
+     - target
+   * - core insertion at SS
+     - 348.1 ps
+     - 337.4 ps
+     - 331.4 ps (``u_selector.g_candidate[9].residual_q[10]``)
+     - at most 340 ps, met
+   * - core skew at SS, FF
+     - 65.0 ps, 51.4 ps
+     - 80.8 ps, 88.2 ps
+     - 75.8 ps, 76.7 ps (66.8 ps at TT)
+     - at most 80 ps, met
+   * - worst setup at SS
+     - +15.0 ps
+     - +8.9 ps
+     - +16.9 ps (``u_selector.sh_l_q[3]`` to ``sq_q[29]``)
+     - at least +15.0 ps, met
+   * - worst hold at FF
+     - +4.2 ps
+     - +7.8 ps
+     - +5.5 ps (``u_ingest.ing_wdata[24]`` to a scan input)
+     - at least +4.2 ps, met
+   * - hold-cell area
+     - 8.28% (10,732 cells)
+     - 7.37%
+     - 7.37% (10,076 cells)
+     - at most 8.28%, met
+   * - block power on the workload
+     - 108.24 mW
+     - 108.13 mW
+     - 108.13 mW
+     - at most 108.24 mW, met
+   * - static IR drop of the top
+     - 2.06%
+     - 2.59%
+     - 2.06% (12.95 mV)
+     - at most 2.5%
+   * - clock slew at TT
+     - 28.8 ps
+     - 73.1 ps
+     - 30.2 ps
+     - at most 60 ps
+   * - routed wire length, wire capacitance at SS
+     - 943.6 mm, 168.2 pF
+     - 1,199.2 mm, 218.4 pF
+     - 1,199.3 mm, 218.4 pF
+     -
+   * - clean run
+     - about 4 h 45 min (``make signoff``)
+     - 3 h 20 min
+     - 2 h 52 min (``make signoff-r2``)
+     - about 3 h
+
+Stage times of the top (s, from ``logs/times.txt``; the lane's stages took 314 s in all): synthesis 71, floorplan
+101, global placement 237, placement 63, tree 178, clock tree 194, global route 2,133, detailed route 3,836
+(24.2 GB), extraction 66, ECO 1,116 (25.4 GB), recovery 347 and its wire comparison 22, grid 131, final 139. The two
+sign-off runs and the own checks took the rest.
+
+With this run ``make signoff`` and ``make handoff`` moved to release 2.0 (commits 5da9739 and 728b99a). Release 1.2's
+rules stay as ``make signoff-1.2`` and ``make handoff-1.2``. ``make -n -B`` of each prints the same commands as the
+old ``make signoff`` and ``make handoff`` at 89dd7ae, and ``make -n -B signoff`` prints those of ``make signoff-r2``
+bar make's own directory lines.
+
+Breakdown of release 2.0
+------------------------
+
+``scripts/layout_breakdown.py`` ran on the second whole run's build, as it did on release 1.2's
+(``release_1_2_breakdown.rst``)::
+
+   python3 scripts/layout_breakdown.py --build /var/cache/whistler-csi/clean20/main/build --layout whistler_csi_r2 \
+     --signoff-run whistler_csi-r2 --out /var/cache/whistler-csi/breakdown/release_2_0
+   layout_breakdown: PASS, tables in /var/cache/whistler-csi/breakdown/release_2_0
+
+Sign-off's power groups on the workload at SS, func mode (mW):
+
+================  ===========  ===========
+group             release 1.2  release 2.0
+================  ===========  ===========
+clock             5.568        5.555
+sequential        3.171        3.210
+combinational     2.041        1.886
+macro             97.463       97.477
+leakage           3.966        3.934
+switching         2.878        3.038
+internal          51.444       51.201
+total             108.243      108.128
+================  ===========  ===========
+
+The macro group holds the SRAMs' Liberty power (47.509 and 47.522 mW), their stated figures (43.5 mW) and the lanes'
+own runs (2 x 3.227 mW) in both. The top's standard cells by class (cells, mW):
+
+===============  ===================  ===================
+class            release 1.2          release 2.0
+===============  ===================  ===================
+clock tree       2,836, 5.568         2,784, 5.555
+sequential       11,362, 3.171        11,368, 3.210
+combinational    63,939, 1.972        64,439, 1.802
+hold cell        10,732, 0.069        10,076, 0.084
+===============  ===================  ===================
+
+Release 2.0's combinational cells draw 0.17 mW less, after the recovery's 39,303 swaps to RVT, and its switching
+power is 0.16 mW higher, with 27% more routed wire.
+
+Hold cells by the kind of their chain's endpoint (cells, share of the standard-cell area):
+
+=============  ===============  ===============
+endpoint kind  release 1.2      release 2.0
+=============  ===============  ===============
+SRAM input     565, 0.46%       541, 0.45%
+scan input     9,482, 7.35%     8,658, 6.31%
+lane pin       0                0
+other          685, 0.48%       877, 0.61%
+all            10,732, 8.28%    10,076, 7.37%
+=============  ===============  ===============
+
+By the same estimate as release 1.2's, 7,915 of release 2.0's hold cells (673.7 um2) are needed in no scene, and
+4,515 would leave some scene under 10 ps without them.
+
+Clock insertion, the latest pin of each kind (mean of early and late arrival, func mode, ps):
+
+==============================  =================  =================
+pin                             release 1.2 SS, FF  release 2.0 SS, FF
+==============================  =================  =================
+free flop                       348.1, 239.6       310.9, 214.3
+gated flop                      344.5, 229.6       331.4, 227.9
+SRAM clock pin                  309.3, 202.2       288.0, 160.9
+lane, first cell inside         219.7, 136.4       190.0, 119.6
+flop inside a lane              328.1, 202.9       298.4, 186.2
+==============================  =================  =================
+
+Release 2.0's latest free flop is ``u_regs.select_count[15]``. Its root's input is reached at 80.2 ps (release 1.2:
+94.8 ps), behind the port buffer (21.6 ps, 91.6 um of net) and the trunk's repair buffer (22.8 ps, 84.5 um, one
+load, where release 1.2's carried 21 taps), and the root's output at 111.7 ps; below it six buffers down to the
+leaf take 199.2 ps. The latest gated flop, ``u_selector.g_candidate[9].residual_q[10]``, takes level 1 of the root,
+whose output comes at 146.7 ps, a tap, 85.8 um of wire to its feed buffer (18.4 ps of wire delay), the gate at
+222.5 ps, and 90.9 ps from the gate's output to the flop.
+
 CI
 --
 
 ``.ci/run`` on a clean clone of a13075d with an empty HOME, which takes release 2.0's top through global placement
-in place of release 1.1's, passed::
+in place of release 1.1's, passed in 787 s of ``make ci`` wall time beside the first trial's partial sign-off run
+(4 threads), so that run was not alone.
 
-   ci: bench            passed  240
-   ci: lane-flow        passed  329
-   ci: eco-bench        passed  217
-   ci: top-flow         passed  356
-   ci: top-early        passed  61
-   ci: 14 passed, 0 failed, 1242 s in steps, 787 s wall
+``.ci/run`` on a clean clone of d8d5e1b with an empty HOME, with nothing else running on the machine, passed
+(2026-12-27 22:02:14 to 22:16:34 UTC, 14 min 20 s with the package installs)::
 
-It ran beside the trial's partial sign-off run (4 threads), so it was not timed alone.
+   ci: bench            passed  252
+   ci: lane-flow        passed  339
+   ci: eco-bench        passed  227
+   ci: top-flow         passed  413
+   ci: top-early        passed  63
+   ci: 14 passed, 0 failed, 1335 s in steps, 856 s wall
+
+That is under the 20-minute aim by about 5 minutes and 40 seconds.
+
+Release
+-------
+
+After the switch, in the second whole run's clone fast-forwarded to d8d5e1b (no stage input changed), with an empty
+HOME:
+
+- ``signoff run signoff/csi_mac_lane.toml --release --out build/signoff/csi_mac_lane-release``:
+  ``SIGNOFF PASS csi_mac_lane: 27 passed``.
+- ``signoff run signoff/whistler_csi_r2.toml --release --out build/signoff/whistler_csi-r2-release``: ``SIGNOFF PASS whistler_csi-r2: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+  (22:23 to 23:06 UTC; its DRC ran on 131 of the die's 651 windows, as in the whole run).
+- ``make handoff``, which runs ``make handoff-r2``, wrote and checked release 2.0's views into ``build/handoff_r2`` in
+  13 min 29 s (21 files in its manifest, from commit d8d5e1b). Its endpoint check timed the written constraints as
+  sign-off's did, its Liberty check passed on 3 views, and its flat timing on the views read the same figures as the
+  run's own check (insertion 331.4 ps, skew 75.8 ps at SS and 76.7 ps at FF). It wrote the per-macro clock table
+  ``whistler_csi_r2_macro_clock.rst`` (generated by ``scripts/flat_timing.py``), committed beside this record.
 
 Not run
 -------
 
-- A clean run with the recovery in its own stage, and so the switch of ``make signoff``, the release run and
-  ``make handoff-r2``.
-- The layout breakdown script on release 2.0's layout: the first run's sign-off report gives the power groups in the
-  table above, and the hold cells and insertion by piece were not broken down again.
-- The two slow clock pins at TT, the 11 ``GATE.S.1`` markers and the IR drop at the trunk's repair buffer were not
-  traced further.
+- One clean ``make signoff`` after the switch. ``make signoff`` now runs ``make signoff-r2``, and ``make -n -B``
+  prints the same commands for both, but the run recorded here was started as ``make signoff-r2`` before the switch,
+  and a second run of about 3 h did not fit the session after it.
+- Routing the level-2 net around the lanes' gap: the tree stage moves buffers only (``r2_gap`` in
+  ``signoff/pending``).
+- The 11 ``GATE.S.1`` markers of the first run were not traced. The second run's DRC check passed.

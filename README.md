@@ -8,7 +8,7 @@ channel vectors back through a read port, and a 100 MHz register ring configures
 as one hard block, `whistler_csi`, with 17 SRAMs and a hardened complex MAC lane, `csi_mac_lane`, placed twice. Every
 summary beat of the result stream carries the number of its selection.
 
-![Units of the top level: SRAM row, channels, lanes and the units around them](runs/whistler_csi_units.png)
+![Units of release 2.0's final layout: SRAM row, channels, lanes and the units around them](runs/whistler_csi_r2_units.png)
 
 **Release 2.0, commit 89dd7ae, is the release and is signed off.** It is a new layout of release 1.2's RTL (the
 released RTL with `eco/eco1/rtl.patch`) at release 1.2's outline, pins, macro row, lane placement, grid and layers,
@@ -27,7 +27,7 @@ Release 2.0's figures come from `make signoff-r2` in a clean clone with an empty
 
 | target | limit | release 1.2 | release 2.0 | run |
 | --- | --- | --- | --- | --- |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 passed; release run SIGNOFF PASS | SIGNOFF PASS, 30 passed (lane: SIGNOFF PASS, 27 passed) | `signoff` |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 passed; release run SIGNOFF PASS | SIGNOFF PASS, 30 passed (lane: 27 passed); release runs SIGNOFF PASS | `signoff` |
 | core clock, setup at SS | 1.25 ns; release 2.0: at least +15.0 ps | +15.0 ps | +16.9 ps | `signoff` |
 | hold, every corner | 0; release 2.0: at least +4.2 ps | +4.2 ps at FF | +5.5 ps at FF | `signoff` |
 | core clock insertion at SS | 350 ps; release 2.0: at most 340 ps | 348.1 ps | 331.4 ps | own flat timing check |
@@ -48,12 +48,11 @@ Release 2.0's figures come from `make signoff-r2` in a clean clone with an empty
 
 Closed:
 
-- Release 2.0 (issue "Release 2.0"): `make signoff-r2` in a clean clone with an empty `build/`, an empty HOME and the
+- Release 2.0: `make signoff-r2` in a clean clone with an empty `build/`, an empty HOME and the
   lock beside it gave SIGNOFF PASS for the lane and release 2.0, and every own check passed. The clone started at
   86c0953 and was fast-forwarded to 89dd7ae during its route stage, before its ECO stage. Every database up to the
   routed one equals the first whole run's byte for byte, and at 89dd7ae `make final-top-r2 views-lane` in the clone
-  found no stage to redo (`runs/release_2_0.rst`, second whole run). Every figure of the table is at least as good
-  as release 1.2's target or figure.
+  found no stage to redo (`runs/release_2_0.rst`, second whole run). Every target of the table is met.
 - `make signoff` and `make handoff` now build and write release 2.0. Release 1.2's rules stay as `make signoff-1.2`
   and `make handoff-1.2`, whose `make -n -B` prints the same commands as the old `make signoff` and `make handoff`.
 - Release 1.2's breakdown (`runs/release_1_2_breakdown.rst`) and release 2.0's (`runs/release_2_0.rst`).
@@ -63,7 +62,11 @@ Closed:
 - Release 2.0's ECO stage replaces fill only on the sites that it frees, resizes eight clock cells for skew, and
   mends pin slew, clock-pin slew and the clock cells in the unstrapped rows by the lanes. The threshold-voltage
   recovery runs in a stage of its own that keeps every wire.
-- CI takes release 2.0's top through global placement, with `signoff --early` and the floorplan check on it.
+- Release 2.0's release runs (`signoff run --release`) of the lane and the top: SIGNOFF PASS, 27 and 30 passed. `make handoff` wrote and
+  checked its views into `build/handoff_r2` (per-macro clock table `runs/whistler_csi_r2_macro_clock.rst`).
+- CI takes release 2.0's top through global placement, with `signoff --early` and the floorplan check on it. It
+  passed alone on a clean clone of d8d5e1b with an empty HOME: 14 steps, 856 s of `make ci`, 14 min 20 s with the
+  package installs, under the 20-minute aim.
 - The specification's clock-tree and release 2.0 sections, and the design review's rows R1 to R5.
 - Release 1.2 and every release before it, with their records in `runs/` (`runs/history.rst`).
 
@@ -74,7 +77,6 @@ Open:
   buffers in the gap). It stands in `signoff/pending` as `r2_gap`.
 - One clean `make signoff` after the switch has not been run: the run above was `make signoff-r2`, whose commands
   `make signoff` now runs.
-- The release run (`signoff run --release`) and `make handoff` on release 2.0 are being run.
 - Mutants: the top's survivors 2, 20, 97 and 105 and the lane's 16 have no test (`runs/top_mutants.rst`,
   `runs/lane_mutants.rst`).
 
