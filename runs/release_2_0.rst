@@ -605,10 +605,13 @@ Release
 After the switch, in the second whole run's clone fast-forwarded to d8d5e1b (no stage input changed), with an empty
 HOME:
 
-- ``signoff run signoff/csi_mac_lane.toml --release --out build/signoff/csi_mac_lane-release``:
+- ``signoff run signoff/csi_mac_lane.toml --release --out build/signoff/csi_mac_lane-release`` (22:18 to 22:24 UTC):
   ``SIGNOFF PASS csi_mac_lane: 27 passed``.
-- ``signoff run signoff/whistler_csi_r2.toml --release --out build/signoff/whistler_csi-r2-release``: ``SIGNOFF PASS whistler_csi-r2: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
-  (22:23 to 23:06 UTC; its DRC ran on 131 of the die's 651 windows, as in the whole run).
+- ``signoff run signoff/whistler_csi_r2.toml --release --out build/signoff/whistler_csi-r2-release`` (22:23 to
+  23:06 UTC; its DRC ran on 131 of the die's 651 windows, as in the whole run)::
+
+     SIGNOFF PASS whistler_csi-r2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 - ``make handoff``, which runs ``make handoff-r2``, wrote and checked release 2.0's views into ``build/handoff_r2`` in
   13 min 29 s (21 files in its manifest, from commit d8d5e1b). Its endpoint check timed the written constraints as
   sign-off's did, its Liberty check passed on 3 views, and its flat timing on the views read the same figures as the

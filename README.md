@@ -15,9 +15,10 @@ released RTL with `eco/eco1/rtl.patch`) at release 1.2's outline, pins, macro ro
 with the core clock tree, the scan order and the ECO stage designed again (`runs/release_2_0.rst`). `make signoff`
 rebuilds the lane and release 2.0 from a clean checkout, and `make handoff` writes release 2.0's views.
 
-Release 1.2 (commit 7202834) was the release before it and stays buildable: `make signoff-1.2` and
-`make handoff-1.2` rebuild it and write its views from this checkout, and `git checkout 7202834 && make signoff`
-rebuilds it as it was released (`runs/release_1_2.rst`, `runs/history.rst`).
+Release 1.2 (commit 7202834) was the release before it and stays buildable: `git checkout 7202834 && make signoff`
+rebuilds it as it was released (`runs/release_1_2.rst`, `runs/history.rst`), and in this checkout
+`make signoff-1.2` and `make handoff-1.2` print the same commands under `make -n -B` as `make signoff` and
+`make handoff` did before the switch (neither was run again here).
 
 ## Targets and results
 
@@ -62,8 +63,9 @@ Closed:
 - Release 2.0's ECO stage replaces fill only on the sites that it frees, resizes eight clock cells for skew, and
   mends pin slew, clock-pin slew and the clock cells in the unstrapped rows by the lanes. The threshold-voltage
   recovery runs in a stage of its own that keeps every wire.
-- Release 2.0's release runs (`signoff run --release`) of the lane and the top: SIGNOFF PASS, 27 and 30 passed. `make handoff` wrote and
-  checked its views into `build/handoff_r2` (per-macro clock table `runs/whistler_csi_r2_macro_clock.rst`).
+- Release 2.0's release runs (`signoff run --release`) of the lane and the top: SIGNOFF PASS, 27 and 30 passed.
+  `make handoff` wrote and checked its views into `build/handoff_r2` (per-macro clock table
+  `runs/whistler_csi_r2_macro_clock.rst`).
 - CI takes release 2.0's top through global placement, with `signoff --early` and the floorplan check on it. It
   passed alone on a clean clone of d8d5e1b with an empty HOME: 14 steps, 856 s of `make ci`, 14 min 20 s with the
   package installs, under the 20-minute aim.
