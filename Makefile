@@ -401,3 +401,4 @@ stage-top:
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/r2.mk
+include flow/eco2.mk
