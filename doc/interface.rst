@@ -163,7 +163,8 @@ Ports
      - scan chain outputs
 
 In functional use ``scan_en`` and ``test_mode`` are held low. Outputs are driven from flops, and no ready output
-depends on an input in the same cycle.
+depends on an input in the same cycle. An offer on ``srs_valid`` or ``rd_req_valid`` is held, with its data, until it
+is taken.
 
 SRS stream
 ----------
@@ -175,7 +176,7 @@ only after its beat 3 has been accepted, so a reader never sees part of a vector
 A select beat has ``srs_select`` set. Its data, user, subband and ``srs_last`` are ignored. It copies the selection
 registers (``sigma2``, ``sinr_scale``, ``sinr_threshold``, ``layer_limit``, ``user_mask``) and queues a selection of all 8
 subbands behind every vector accepted before it. It is a barrier: no vector accepted after it is committed until every
-row update queued before it has written back.
+row update queued before it has written back. A selection sees exactly the vectors accepted before its select beat.
 
 A vector breaks, and is dropped and counted in ``broken_count``, in these cases:
 
@@ -197,6 +198,9 @@ A vector breaks, and is dropped and counted in ``broken_count``, in these cases:
    * - ``srs_last`` clear at beat 3
      - all four
      - is dropped with the vector
+
+A beat that changes user or subband is judged as beat 0 of the next vector, so with ``srs_last`` set it breaks that
+vector as well.
 
 ``srs_ready`` is low during reset and the initialization sweep (256 cycles after reset), while the ingest waits for the
 channel macros, while the work queue is full, and while a queued select beat holds later vectors.
@@ -286,7 +290,7 @@ data bytes.
    * - 0
      - hop count ``H``
    * - 1
-     - bit 7: 1 for a write, 0 for a read; bits 2 to 0: data length ``L``, 1 to 4
+     - bit 7: 1 for a write, 0 for a read; bits 6 to 3: ignored; bits 2 to 0: data length ``L``, 1 to 4
    * - 2
      - register byte address
    * - 3 to ``2 + L``
@@ -295,9 +299,11 @@ data bytes.
 A node with ``H = 1`` executes the frame and passes it on with ``H = 0``. A node with ``H > 1`` passes it on with
 ``H - 1``, and a node with ``H = 0`` passes it on unchanged. A read replaces the data bytes with the register bytes as
 they pass. A write takes effect only when the frame has exactly ``3 + L`` bytes and ``L`` is 1 to 4, and any other
-frame is not executed. A cut read frame therefore arrives with some bytes replaced, and the ring controller discards
-it by its length. After a ring reset the node passes nothing and parses nothing until it has seen ``ring_in_valid``
-low.
+frame is not executed. A read with ``L`` of 0 or 5 to 7 is not executed. A cut read frame therefore arrives with some
+bytes replaced, and the ring controller discards it by its length. The byte address wraps from 0xFF to 0x00 within a
+frame. After a ring reset the node passes nothing and parses nothing until it has seen ``ring_in_valid`` low, and,
+counting the first ``ring_clk`` edge that sees ``ring_rst_n`` high as edge 1, a frame whose first byte comes before
+edge 4 is dropped whole.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -351,12 +357,15 @@ low.
      - ``status``
      - ro, bits 1:0
      - 0
-     - bit 0: core ready (sweep done); bit 1: selection running
+     - bit 0: core ready (sweep done); bit 1: a selection is running, from its start until its subband 7 has been
+       selected
 
 Registers wider than a byte are little-endian. Writes to read-only and unmapped bytes are ignored, and reads of
 unmapped bytes return 0. The read-only registers show the core's status as of the last status transfer, which is at
 most about 1 us old. A write reaches the core through a configuration transfer, and a read-back through the ring shows
-the ring's copy at once.
+the ring's copy at once. A write is in effect at the core at most 16 ``ring_clk`` cycles after the cycle that ends its
+frame, and after a ring reset the reset values are in effect at most 16 ``ring_clk`` cycles after ``ring_rst_n``
+rises.
 
 Resets
 ------
@@ -372,7 +381,8 @@ Resets
      - 8 ``core_clk`` cycles, with the clock running
      - every core flop: queued work, a running selection, a read response or result frame part-way, the held
        beats, ``broken_count`` and ``select_count``; then the sweep clears the channel, Gram and norm macros
-     - the ring's registers, which the core receives again in the ring's answer to its first status transfer
+     - the ring's registers, which the core receives again in the ring's answer to its first status transfer, before
+       the sweep ends
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles, with the clock running
      - the ring node and the registers, to their reset values; the core then receives those values in the ring's

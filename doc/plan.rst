@@ -102,7 +102,8 @@ fraction bits). With ``s = 11 - e_u - e_v``, each of I and Q is
 * rounded by ``-s`` bits when ``s < 0``,
 
 and then saturated to -32767 to +32767. The range is symmetric, so negating Q to form the conjugate never overflows.
-``G[v][u]`` is stored as the conjugate of the raw ``G[u][v]`` before rounding, so both orientations round alike.
+``G[v][u]`` is stored as the conjugate of the raw ``G[u][v]`` before rounding, so the stored entry is the same
+whichever of the two users' row updates writes it.
 
 Selection values
 ~~~~~~~~~~~~~~~~
