@@ -11,6 +11,37 @@ synth = "$layout/1_synth.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
+# ECO
+# Release 2.1 is release 2.0's final database with the two ring transfers
+# repaired. Every released cell keeps its place, and the pins, pin order,
+# outline and clock tree stay as released.
+[frozen]
+start = "build/flow/whistler_csi_r2/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+
+# The ECO's own bounds, from its estimate before the first run: the unit's 41
+# gates and up to 10 delay cells, a few released gates left driving nothing,
+# and the nets of the unit's pins.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
 [[mode]]
 name = "func"
 sdc = ["constraints/whistler_csi.func.sdc"]
