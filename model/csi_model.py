@@ -328,7 +328,7 @@ def little(values):
 
 # BLOCK AT TRANSACTION LEVEL
 
-RELEASES = ("1.1", "1.2")
+RELEASES = ("1.1", "1.2", "2.1")
 NUMBER_MASK = 0xFFFF
 
 
@@ -407,7 +407,7 @@ class CsiModel:
 
         # Selections finish in the order of their select beats, so the number of this one is the count of those
         # finished before it. Release 1.1 sends zero in its place.
-        number = self.select_count if self.release == "1.2" else 0
+        number = self.select_count if self.release != "1.1" else 0
         produced = []
         subbands = []
         for s in range(SUBBANDS):

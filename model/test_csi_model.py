@@ -765,3 +765,19 @@ def test_select_count_agrees_with_last_number(release_12):
         last = numbers(select(release_12))[-1]
         count = release_12.ring_read(0x12, 2)
         assert count[0] | count[1] << 8 == last + 1
+
+
+# RELEASE 2.1
+
+def test_release_21_as_release_12():
+    rnd = random.Random(97)
+    models = [CsiModel(release="1.2"), CsiModel(release="2.1")]
+    vectors = [(random_vector(rnd), user, subband) for subband in (1, 6) for user in range(0, 32, 3)]
+    for model in models:
+        for vector, user, subband in vectors:
+            send_vector(model, vector, user, subband)
+        model.srs_beat(0, 4, 4, True, False)
+        for _ in range(2):
+            select(model)
+    assert models[1].results() == models[0].results()
+    assert models[1].ring_read(0x10, 4) == models[0].ring_read(0x10, 4) == [1, 0, 2, 0]
