@@ -46,7 +46,8 @@
       "+test=select",
       "+test=barrier",
       "+test=spread",
-      "+test=numbering"
+      "+test=numbering",
+      "+test=configuration +cases=eco2"
     ]
   },
   "spec": "doc/plan.rst",
