@@ -47,7 +47,8 @@
       "+test=barrier",
       "+test=spread",
       "+test=numbering",
-      "+test=configuration +cases=eco2"
+      "+test=configuration +cases=eco2",
+      "+test=status +cases=eco2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -939,8 +939,38 @@ def configuration(release):
     return case
 
 
+def status(release):
+    case = Case("status", 12, release)
+    rng = case.rng
+    case.mark("status counter reads")
+    case.broken_stream(14500)
+    case.counter_reads(0x10, 2, 400)
+    case.counter_reads(0x10, 4, 120)
+    case.accepted()
+
+    # A core reset clears the counts and the ready bit in the core, but the ring must go on showing the status of
+    # the last transfer that started before it until the reset ends. The status transfers run from the end of the
+    # last reset and repeat about every 48 core cycles, so 64 delays start the reset in each phase of them.
+    for delay in range(64):
+        case.mark(f"status held in reset {delay}")
+        case.broken_stream(1 + delay % 5)
+        case.accepted()
+        case.wait(WAIT_CORE, 800)
+        held = case.block.ring_read(0x10, 4) + case.block.ring_read(0x14, 1)
+        case.core_reset(delay=delay, length=240, fork=True)
+        case.wait(WAIT_CORE, delay)
+        case.wait(WAIT_RING, 8)
+        frame = model.build_frame(1, False, 0x10, [rng.randrange(256) for _ in range(4)])
+        case.frame(frame, execute=False, replace={0: 0, 3: held[0], 4: held[1], 5: held[2], 6: held[3]})
+        frame = model.build_frame(1, False, 0x14, [rng.randrange(256)])
+        case.frame(frame, execute=False, replace={0: 0, 3: held[4]})
+        case.wait(WAIT_RESETS)
+    case.status()
+    return case
+
+
 CASE_LIST = [workload, backpressure, broken, readmeet, ring, reset, select, barrier, spread]
-CASE_LISTS = {"1.1": CASE_LIST, "1.2": CASE_LIST + [numbering], "2.1": [configuration]}
+CASE_LISTS = {"1.1": CASE_LIST, "1.2": CASE_LIST + [numbering], "2.1": [configuration, status]}
 
 
 def main():
