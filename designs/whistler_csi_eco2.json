@@ -46,7 +46,9 @@
       "+test=select",
       "+test=barrier",
       "+test=spread",
-      "+test=numbering"
+      "+test=numbering",
+      "+test=configuration +cases=eco2",
+      "+test=status +cases=eco2"
     ]
   },
   "spec": "doc/plan.rst",
