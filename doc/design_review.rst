@@ -343,3 +343,33 @@ the released records, the flow settings and the kit's tables in the same way, an
      - minor
      - CI takes release 2.0's top through global placement in place of release 1.1's, whose flow is frozen.
      - CI's own timing, run alone on a clean clone: 856 s of ``make ci`` on d8d5e1b (release 2.0's run record)
+
+Release 2.1 change
+------------------
+
+Release 2.1 repairs the two transfers between the ring and the core as an ECO on release 2.0's final database. The
+RTL patch, the gates that the ECO adds and the stage that adds them were read against the released RTL, the
+specification and both synthesized netlists, and cases were worked through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The new gates read ``ring_in_valid`` on the net between the pin and its port buffer, so after the ECO that net
+       drives two more gate inputs and their wire, and the port no longer has a buffer of its own.
+     - minor
+     - The stage reads an input port after its port buffer, and stops if the port has none.
+     - the ECO stage's log, and sign-off's electrical and structure checks on release 2.1's layout
+
+Noted, not faults. A clock gate of the three that the ECO rewires could have a clone from the tree stage, whose
+enable would keep the released net (release 2.0's tree stage made none), so the stage stops if one exists. The status
+bank's gate is in the core domain and its enable now comes through one more gate, so the stage stops if that pin's
+setup slack is under 25 ps on estimated wires. The repair spends about 60 ns of the time in which the core receives
+the ring's registers again after a core reset alone, which leaves about 29 ns before the sweep ends. A write is in
+effect at the core about 11.5 ring cycles after its frame at worst, within the specification's 16.

@@ -299,7 +299,7 @@ data bytes.
 A node with ``H = 1`` executes the frame and passes it on with ``H = 0``. A node with ``H > 1`` passes it on with
 ``H - 1``, and a node with ``H = 0`` passes it on unchanged. A read replaces the data bytes with the register bytes as
 they pass. A write takes effect only when the frame has exactly ``3 + L`` bytes and ``L`` is 1 to 4, and any other
-frame is not executed. A read with ``L`` of 0 or 5 to 7 is not executed. A cut read frame therefore arrives with some
+frame is not executed. A write frame reaches the core whole, in one configuration transfer. A read with ``L`` of 0 or 5 to 7 is not executed. A cut read frame therefore arrives with some
 bytes replaced, and the ring controller discards it by its length. The byte address wraps from 0xFF to 0x00 within a
 frame. After a ring reset the node passes nothing and parses nothing until it has seen ``ring_in_valid`` low, and,
 counting the first ``ring_clk`` edge that sees ``ring_rst_n`` high as edge 1, a frame whose first byte comes before
@@ -362,7 +362,7 @@ edge 4 is dropped whole.
 
 Registers wider than a byte are little-endian. Writes to read-only and unmapped bytes are ignored, and reads of
 unmapped bytes return 0. The read-only registers show the core's status as of the last status transfer, which is at
-most about 1 us old. A write reaches the core through a configuration transfer, and a read-back through the ring shows
+most about 1 us old. Every byte of one read frame comes from the same status transfer. A write reaches the core through a configuration transfer, and a read-back through the ring shows
 the ring's copy at once. A write is in effect at the core at most 16 ``ring_clk`` cycles after the cycle that ends its
 frame, and after a ring reset the reset values are in effect at most 16 ``ring_clk`` cycles after ``ring_rst_n``
 rises.

@@ -386,12 +386,16 @@ The clocks are asynchronous. The only crossings are the configuration transfer (
 (core to ring) and the resets. Each transfer is a four-phase handshake: the sender loads a held bank, raises its
 request, and keeps the bank until it sees the receiver's synchronized acknowledge. The receiver copies the whole bank
 in one cycle when its synchronized request is high and its acknowledge is low, and then raises the acknowledge. A
-sender starts a transfer only once the acknowledge of the last one is low. The held banks have no reset, so a reset
-of the sending side never changes a bank that the receiver may be copying.
+sender starts a transfer only once the acknowledge of the last one is low. The held banks have no reset and are
+loaded only when their transfer starts, so a reset of the sending side never changes a bank that the receiver may be
+copying. A start is held low during its side's reset.
 
 Each side forces a transfer when it leaves reset. The ring sends its configuration, and the core sends status with
 its first-after-reset flag set, which the ring answers with its configuration. The ring also sends the configuration
-after every register write. The core sends status again whenever the last status transfer has ended.
+after every write frame, once the frame's last byte is written, and it starts no transfer while a frame's bytes are
+being written. The core sends status again whenever the last status transfer has ended. The ring copies the status,
+and raises its acknowledge, only between read frames' data bytes, so all the bytes of one read frame come from one
+copy.
 
 Both resets are synchronized on both edges by ``csi_reset_sync``. Counting the first clock edge that sees the pin low
 as edge 1, the handshake flops (``srs_ready``, ``rd_req_ready`` and ``res_valid``) are cleared at edge 3, so the last
@@ -399,8 +403,8 @@ transfer a port can take is at edge 3, and every flop of the domain is reset at 
 8 cycles of the domain's own clock: 4 to apply the reset, and the rest as margin for the other side's handshake flops
 to settle. ``test_mode`` takes the reset pins straight to the logic and forces the test enable of every clock gate.
 
-All flops but those of the reset synchronizers have a synchronous reset. The reset is ORed into every clock-gate
-enable, so gated registers see it.
+All flops but those of the reset synchronizers and the held banks have a synchronous reset. The reset is ORed into
+every clock-gate enable but those of the held banks, so gated registers see it.
 
 Full scan uses 16 chains, with no chain mixing clock domains, the ring domain on its own chain, each lane one segment
 through its own scan ports, and no chain ending on a synchronizer's first stage. Shift runs both clocks at 100 MHz.

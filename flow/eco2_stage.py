@@ -63,17 +63,24 @@ def register(block, name):
     return found[0]
 
 
+# An input port is read after its port buffer, which must stay its only load.
 def pin_net(block, spec):
     kind, _, name = spec.partition(":")
     if kind == "port":
         bterm = block.findBTerm(name)
         if bterm is None or bterm.getNet() is None:
             stop(f"no port {name}")
-        return bterm.getNet()
+        loads = [i for i in bterm.getNet().getITerms() if i.isInputSignal()]
+        if len(loads) != 1 or not loads[0].getInst().getMaster().getName().startswith("BUF"):
+            stop(f"port {name} has no buffer of its own")
+        return single_output(loads[0].getInst()).getNet()
     inst_name, _, pin = name.rpartition("/")
     inst = register(block, inst_name) if kind == "register" else block.findInst(inst_name)
     if inst is None or inst.findITerm(pin) is None or inst.findITerm(pin).getNet() is None:
         stop(f"no net on {name}")
+    if kind == "cell" and any(other.getName() != inst_name and other.getName().endswith("_" + inst_name)
+                              for other in block.getInsts()):
+        stop(f"{inst_name} has a clone, whose pin would keep its released net")
     return inst.findITerm(pin)
 
 
@@ -336,9 +343,11 @@ def main():
 
     # HOLD
     # A changed endpoint under the hold margin on estimated wires gets a delay
-    # cell of its own, the smallest first, placed in fill beside the pin.
+    # cell of its own, the smallest first, placed in fill beside the pin. The
+    # stage stops if an endpoint ends under either margin.
     run("estimate_parasitics -placement")
     margin = float(setting("eco2_hold_margin"))
+    setup_margin = float(setting("eco2_setup_margin"))
     delay_cells = setting("eco2_delay_cells").split()
     endpoints = [f"{i.getInst().getName()}/{i.getMTerm().getName()}" for i in outputs.values()]
     for pin in endpoints:
@@ -365,6 +374,8 @@ def main():
         say(f"{pin}: setup {setup:.1f} ps, hold {hold:.1f} ps on estimated wires")
         if hold < margin:
             stop(f"{pin} keeps {hold:.1f} ps of hold slack, under the margin")
+        if setup < setup_margin:
+            stop(f"{pin} has {setup:.1f} ps of setup slack, under the margin")
     run("check_placement -verbose")
     run("global_route -end_incremental -resistance_aware -allow_congestion")
 

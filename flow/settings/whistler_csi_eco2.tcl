@@ -1,7 +1,7 @@
 # UNIT
 # The new gates go under the registers' hierarchy. Each port of the unit is a
-# released net, read at a register's pin or a port, or a pin that the unit
-# drives in place of its released net.
+# released net, read at a register's pin or after a port's buffer, or a pin
+# that the unit drives in place of its released net.
 set eco2_prefix u_regs.u_transfer_gates.
 set eco2_ports {
   ring_in_valid          port:ring_in_valid
@@ -44,4 +44,5 @@ set eco2_place_passes 20
 # REPAIR
 set eco2_threads 8
 set eco2_hold_margin 15.0
+set eco2_setup_margin 25.0
 set eco2_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
