@@ -21,6 +21,17 @@ build wrote the views (at 92fa8a0; at db1c6a7 it found them up to date). Release
 ``runs/release_1_0.rst``) delivered the eleventh routing run's layout, with core insertion 349.6 ps at SS against
 348.1 ps here, and is superseded; its views and figures differ from those below.
 
+Release 2.1
+-----------
+
+Release 2.1 repairs the two transfers between the ring and the core (specification, section Release 2.1) as an ECO on
+release 2.0's layout. It is not signed off yet, and release 2.0 is still the release delivered. For integration it
+keeps release 2.0's ports, pins, pin order, outline, constraints, clock tree and scan chain order. The logic ahead of
+two flops and three clock gates of the transfers changes, so scan test patterns must be generated again. A ring
+controller may rely on two more rules (interface specification, section Register ring): a write frame reaches the core
+whole, and every byte of one read frame comes from the same status transfer. Its views will be written into
+``build/handoff_eco2`` by ``make handoff-eco2``.
+
 Release 2.0
 -----------
 

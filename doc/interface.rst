@@ -362,10 +362,12 @@ edge 4 is dropped whole.
 
 Registers wider than a byte are little-endian. Writes to read-only and unmapped bytes are ignored, and reads of
 unmapped bytes return 0. The read-only registers show the core's status as of the last status transfer, which is at
-most about 1 us old. Every byte of one read frame comes from the same status transfer. A write reaches the core through a configuration transfer, and a read-back through the ring shows
-the ring's copy at once. A write is in effect at the core at most 16 ``ring_clk`` cycles after the cycle that ends its
-frame, and after a ring reset the reset values are in effect at most 16 ``ring_clk`` cycles after ``ring_rst_n``
-rises.
+most about 1 us old. Every byte of one read frame comes from the same status transfer. A write reaches the core
+through a configuration transfer, and a read-back through the ring shows the ring's copy at once. A write is in effect
+at the core at most 16 ``ring_clk`` cycles after the cycle that ends its frame, and after a ring reset the reset
+values are in effect at most 16 ``ring_clk`` cycles after ``ring_rst_n`` rises. Release 2.1 holds to the rules above
+that a write frame reaches the core whole and that a read frame's bytes come from one status transfer, and releases
+2.0 and earlier do not (specification, section Release 2.1).
 
 Resets
 ------

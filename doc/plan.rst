@@ -404,7 +404,8 @@ transfer a port can take is at edge 3, and every flop of the domain is reset at 
 to settle. ``test_mode`` takes the reset pins straight to the logic and forces the test enable of every clock gate.
 
 All flops but those of the reset synchronizers and the held banks have a synchronous reset. The reset is ORed into
-every clock-gate enable but those of the held banks, so gated registers see it.
+every clock-gate enable but those of the held banks, so gated registers see it. Releases 2.0 and earlier differ from
+these rules in the three ways that section Release 2.1 gives.
 
 Full scan uses 16 chains, with no chain mixing clock domains, the ring domain on its own chain, each lane one segment
 through its own scan ports, and no chain ending on a synchronizer's first stage. Shift runs both clocks at 100 MHz.
@@ -615,6 +616,47 @@ Beside every locked limit, release 2.0 must be at least as good as release 1.2:
    * - block power on the workload
      - 108.24 mW
      - at most 108.24 mW
+
+Release 2.1
+-----------
+
+Release 2.1 repairs the two transfers between the ring and the core (section Clocks, resets and test). Releases 2.0
+and earlier differ from it in three ways. A configuration transfer could start after the first byte of a write frame
+had been written, so the core could use a register with only some of its bytes new until the next transfer. The
+ring could copy the status between the data bytes of a read frame, so a 16-bit counter could be read as the low byte
+of one transfer and the high byte of the next. The held banks were loaded at every edge of their own side's reset.
+
+The repair is in ``csi_ring_node`` and ``csi_regs``:
+
+* The ring node marks the data bytes of a read frame that it executes (``reg_re``).
+* A configuration transfer does not start while ``reg_we`` is high or the ring is in reset, so the bank is loaded
+  after the last byte of a frame.
+* While ``reg_re`` is high the ring neither copies the status nor changes its acknowledge. The acknowledge still rises
+  in the cycle of the copy, so the ring's answer to a first-after-reset status follows as before.
+* The clock gate of each held bank is enabled by its transfer's start alone, and the status transfer does not start
+  while the core is in reset.
+
+Release 2.0 is signed off and released, so the repair is made as an ECO on its final database, in the way of release
+1.2:
+
+* The RTL and bench changes are ``eco/eco2/rtl.patch`` and ``eco/eco2/bench.patch``. ``make eco2-sources`` applies
+  release 1.2's patches and then these to copies under ``build/eco2``. Release 2.1's cases are written by the same
+  generator into ``tests/cases/eco2``, and its bench reads the other cases from ``tests/cases/eco1``.
+* The netlist change is a unit of gates, ``eco/eco2/ring_transfer_gates.sv``, whose inputs are released nets (flop
+  outputs, the D nets of four flops, the released enable of the status copy's gate and the buffered
+  ``ring_in_valid``) and whose five outputs take the place of the released nets on the D pins of ``config_req`` and
+  ``status_ack`` and on the enables of the three clock gates. It is synthesized alone. The D nets of ``config_req``,
+  ``status_ack_d`` and ``status_req`` already carry the reset, so the unit needs no reset net of its own.
+* The ECO stage (``make eco-top-eco2``, ``flow/eco2_stage.py``) adds the unit's gates to release 2.0's final
+  database, removes the released gates that no longer drive anything, and places each new gate in a run of fill of
+  its own threshold voltage near its loads, so that no released cell moves and no implant edge is added. A changed
+  pin under 15 ps of hold slack gets delay cells. Only the changed nets are routed again.
+* Release 2.1 has its own sign-off configuration, ``whistler_csi-eco2``, with the locked limits of the top, a
+  ``[frozen]`` table against release 2.0's final database and its own goals. ``make signoff-eco2`` judges the lane,
+  release 2.0 and release 2.1 and runs the own checks on both tops, and ``make handoff-eco2`` writes release 2.1's
+  views.
+
+The ECO adds no flop and moves no clock cell, so the scan chains and the clock tree are release 2.0's.
 
 Budgets
 -------

@@ -290,6 +290,17 @@ typical-only views, so top-level figures are estimates.
      - 0
      - 0
      - 61,313 (12,117)
+   * - top, release 2.1 ECO stage trial on release 2.0's globally routed database (clean build of de2c79c, fill
+       placed), without the stage's detailed route
+     - ``release_2_1.rst``
+     - ECO edit, placement in fill and incremental global route; sign-off's equivalence, structure and crossing
+       checks passed on its netlist
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.

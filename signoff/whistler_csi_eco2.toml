@@ -14,10 +14,12 @@ gds = "$layout/6_final.gds"
 # ECO
 # Release 2.1 is release 2.0's final database with the two ring transfers
 # repaired. Every released cell keeps its place, and the pins, pin order,
-# outline and clock tree stay as released.
+# outline and clock tree stay as released, but for the two gates removed.
 [frozen]
 start = "build/flow/whistler_csi_r2/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["_132618_", "_132683_"]
+reason = "the two released gates that drove only the enables that the new gates take over are removed, and the fill cells under the new gates are replaced"
 
 # The ECO's own bounds, from its estimate before the first run: the unit's 41
 # gates and up to 10 delay cells, a few released gates left driving nothing,

@@ -15,6 +15,12 @@ released RTL with `eco/eco1/rtl.patch`) at release 1.2's outline, pins, macro ro
 with the core clock tree, the scan order and the ECO stage designed again (`runs/release_2_0.rst`). `make signoff`
 rebuilds the lane and release 2.0 from a clean checkout, and `make handoff` writes release 2.0's views.
 
+Release 2.1, which repairs the two transfers between the ring and the core, is in work and is not signed off. Its RTL
+and bench patches, its ECO flow on release 2.0's final database and its sign-off configuration are in place, but the
+ECO has not yet run on that database (`runs/release_2_1.rst`). Releases 2.0 and earlier can start a configuration
+transfer part-way through a write frame's bytes, can answer a 16-bit read with bytes of two status transfers, and
+load the held banks during a reset (specification, section Release 2.1).
+
 Release 1.2 (commit 7202834) was the release before it and stays buildable: `git checkout 7202834 && make signoff`
 rebuilds it as it was released (`runs/release_1_2.rst`, `runs/history.rst`), and in this checkout
 `make signoff-1.2` and `make handoff-1.2` print the same commands under `make -n -B` as `make signoff` and
@@ -72,13 +78,29 @@ Closed:
 - The specification's clock-tree and release 2.0 sections, and the design review's rows R1 to R5.
 - Release 1.2 and every release before it, with their records in `runs/` (`runs/history.rst`).
 
+- Release 2.1's repair (`eco/eco2/rtl.patch`) and its two bench runs, `configuration` and `status`, which fail on
+  release 1.2's RTL and pass with the repair; coverage and mutants of its bench pass. CI runs its four-state
+  simulation and its bench.
+- The interface specification's additions on offers, broken vectors, frames, the timing of writes and resets, the
+  status bit and the core's registers after a core reset, and the Gram rounding sentence of the specification.
+
 Open:
 
+- Release 2.1 is not laid out or signed off. Its ECO stage (`make eco-top-eco2`) ran only as trials on release
+  2.0's placed and globally routed databases, without its detailed route: there the equivalence, structure and
+  crossing checks and gate-level simulation of sign-off passed on the changed netlist. The stage on release 2.0's
+  final database, the sign-off run of `whistler_csi-eco2`, the own checks and the hand-off views are the next work
+  (`make signoff-eco2`, `make handoff-eco2`). On this machine a whole run of release 2.0 takes about twice as long
+  as the recorded one (global route 4,339 s against 2,133 s), so it did not fit beside the work.
 - The routed level-2 net into the north-west group of the core tree runs 41.0 um through the gap between the
   lanes, and the tap branch 17.8 um, though no buffer stands there (release 1.2: 129 um of tree wire and two
   buffers in the gap). It stands in `signoff/pending` as `r2_gap`.
-- One clean `make signoff` after the switch has not been run: the run above was `make signoff-r2`, whose commands
-  `make signoff` now runs.
+- One clean `make signoff` after the switch has not been run to its end: the run above was `make signoff-r2`, whose
+  commands `make signoff` now runs. A clean run of `make signoff` at de2c79c passed the lane (SIGNOFF PASS, 27
+  passed) and was in release 2.0's detailed route when work stopped.
+- CI on a clean clone of dc33334 passed 17 steps in 1,484 s of `make ci` wall time, over the 20-minute aim, but it ran
+  beside that `make signoff`, which held 8 threads, so it was not alone; its flow steps took 509 s and 756 s against
+  339 s and 413 s alone at d8d5e1b. Release 2.1's bench step adds 368 s to the bench branch.
 - Mutants: the top's survivors 2, 20, 97 and 105 and the lane's 16 have no test (`runs/top_mutants.rst`,
   `runs/lane_mutants.rst`).
 
@@ -90,11 +112,11 @@ the sign-off command, which judges every level. The test command, which CI runs,
 
     make ci
 
-It runs the model's tests, checks both releases' committed cases against the model, runs the four-state simulation
-of both releases and the selection number's proof, and `signoff` on each release's bench with coverage and mutants,
-takes the lane through its views and release 2.0's top through global placement, runs `signoff --early` on both
-levels and holds them to the floorplan with `scripts/check_floorplan.py`. Each step is timed, and the run ends with
-the count of the steps that passed and failed and the wall time.
+It runs the model's tests, checks the releases' committed cases against the model, runs the four-state simulation of
+releases 1.1, 1.2 and 2.1 and the selection number's proof, and `signoff` on each release's bench with coverage and
+mutants, takes the lane through its views and release 2.0's top through global placement, runs `signoff --early` on
+both levels and holds them to the floorplan with `scripts/check_floorplan.py`. Each step is timed, and the run ends
+with the count of the steps that passed and failed and the wall time.
 
 | command | what it does |
 | --- | --- |
@@ -104,6 +126,8 @@ the count of the steps that passed and failed and the wall time.
 | `make synth-top-r2` to `make final-top-r2` | release 2.0's stages (`gpl`, `place`, `tree`, `cts`, `grt`, `route`, `eco`, `power`, `grid`), into `build/flow/whistler_csi_r2` |
 | `make checks-r2`, `make handoff-r2` | release 2.0's own checks and hand-off views |
 | `make eco-top-eco1`, `make checks-eco1`, `make eco-proof` | release 1.2's ECO stage, its own checks and the selection number's proof |
+| `make eco2-sources`, `make eco-top-eco2`, `make final-top-eco2` | release 2.1: patched sources in `build/eco2`, its ECO stage on release 2.0's final database, its final views |
+| `make signoff-eco2`, `make checks-eco2`, `make handoff-eco2` | release 2.1: sign-off of the lane, release 2.0 and release 2.1 with the own checks of both tops; its own checks; its hand-off views |
 | `make X.units.png`, `make X.tree.png` | the units of a database, and the core tree's upper levels over them |
 | `make selftest` | the own checks on broken inputs |
 
@@ -119,7 +143,7 @@ and routing differ with it, and `build/flow/*/logs/times.txt` records each stage
 | `constraints/` | SDC of each level by mode |
 | `flow/`, `Makefile` | synthesis, physical flow of both releases and hand-off views |
 | `signoff/` | locked limits, configurations, pending items |
-| `eco/` | release 1.2's RTL and bench patches and the selection number's proof |
+| `eco/` | release 1.2's and release 2.1's RTL and bench patches, the selection number's proof and release 2.1's gates |
 | `runs/` | run table, run records, pictures |
 | `scripts/` | the project's own checks, breakdown, pin-order record, power source points, hand-off checks, CI steps |
 | `tests/checks/` | self-tests of the own checks on broken inputs |
