@@ -294,7 +294,7 @@ typical-only views, so top-level figures are estimates.
        placed), without the stage's detailed route
      - ``release_2_1.rst``
      - ECO edit, placement in fill and incremental global route; sign-off's equivalence, structure and crossing
-       checks passed on its netlist
+       checks passed on its netlist, and ``frozen`` against the globally routed database
      - not read
      - not read
      - not read

@@ -141,8 +141,10 @@ patched RTL's synthesis:
      - ``equiv``, ``structure``, ``crossings``
      - PASS, PASS, PASS
 
-A trial of the ``frozen`` check against a scratch configuration stopped with an error of the run itself (the macros
-were not found for a configuration outside ``signoff/``), so the frozen table is not yet tried.
+The ``frozen`` check, run from a scratch copy of the configuration whose start is the globally routed database
+with fill, passed (6 of 6 items, ``frozen.except allows 2 changes``) with 41 cells added, 2 removed, none resized or
+moved, and no net rerouted, since the trial has no detailed route. A first try with the scratch copy outside
+``signoff/`` stopped with an error of the run itself, which found no ``[[macro]]`` entry for the layout's macros.
 
 CI
 --
@@ -168,4 +170,4 @@ Not run
 - The ECO stage on release 2.0's final database, with its detailed route, and everything after it: the final views,
   the sign-off run of ``whistler_csi-eco2`` (with ``--record`` for its first run, since ``runs/signoff.csv`` has no
   row for it yet), its release run, the own checks (``make checks-eco2``) and the hand-off views.
-- The ``frozen`` and ``goals`` checks of the ECO.
+- The ``frozen`` check against release 2.0's final database, and the ``goals`` check.
