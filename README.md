@@ -72,12 +72,11 @@ Closed:
 - Release 2.0's release runs (`signoff run --release`) of the lane and the top: SIGNOFF PASS, 27 and 30 passed.
   `make handoff` wrote and checked its views into `build/handoff_r2` (per-macro clock table
   `runs/whistler_csi_r2_macro_clock.rst`).
-- CI takes release 2.0's top through global placement, with `signoff --early` and the floorplan check on it. It
-  passed alone on a clean clone of d8d5e1b with an empty HOME: 14 steps, 856 s of `make ci`, 14 min 20 s with the
-  package installs, under the 20-minute aim.
+- CI takes release 2.0's top through global placement, with `signoff --early` and the floorplan check on it. Before
+  release 2.1's steps were added it passed alone on a clean clone of d8d5e1b with an empty HOME: 14 steps, 856 s of
+  `make ci`, 14 min 20 s with the package installs.
 - The specification's clock-tree and release 2.0 sections, and the design review's rows R1 to R5.
 - Release 1.2 and every release before it, with their records in `runs/` (`runs/history.rst`).
-
 - Release 2.1's repair (`eco/eco2/rtl.patch`) and its two bench runs, `configuration` and `status`, which fail on
   release 1.2's RTL and pass with the repair; coverage and mutants of its bench pass. CI runs its four-state
   simulation and its bench.
@@ -87,8 +86,8 @@ Closed:
 Open:
 
 - Release 2.1 is not laid out or signed off. Its ECO stage (`make eco-top-eco2`) ran only as trials on release
-  2.0's placed and globally routed databases, without its detailed route: there the equivalence, structure and
-  crossing checks and gate-level simulation of sign-off passed on the changed netlist. The stage on release 2.0's
+  2.0's placed and globally routed databases, without its detailed route: there sign-off's equivalence,
+  structure, crossing and frozen checks and its gate-level simulation passed on the changed netlist. The stage on release 2.0's
   final database, the sign-off run of `whistler_csi-eco2`, the own checks and the hand-off views are the next work
   (`make signoff-eco2`, `make handoff-eco2`). On this machine a whole run of release 2.0 takes about twice as long
   as the recorded one (global route 4,339 s against 2,133 s), so it did not fit beside the work.
