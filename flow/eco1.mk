@@ -121,8 +121,8 @@ check-xprop-eco1: $(ECO_DIR)/sources.done
 
 # PICTURE
 # The ECO's new cells and rerouted nets over the unit picture of its layout
-$(ECO_LEVEL_DIR)/6_final.eco1.png: $(ECO_LEVEL_DIR)/6_final.units.png flow/eco1_picture.py
-	$(ODB_PYTHON) flow/eco1_picture.py $(ECO_LEVEL_DIR)/6_final.odb $(ECO_LEVEL_DIR)/eco1_changes.txt $< $@
+$(ECO_LEVEL_DIR)/6_final.eco1.png: $(ECO_LEVEL_DIR)/6_final.units.png flow/eco_picture.py
+	$(ODB_PYTHON) flow/eco_picture.py $(ECO_LEVEL_DIR)/6_final.odb $(ECO_LEVEL_DIR)/eco1_changes.txt $< $@ 1.2
 
 # PROOF
 # The selection number wraps at 65,536, far beyond a bench run, so its unit is

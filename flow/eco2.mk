@@ -139,6 +139,11 @@ check-scan-$(ECO2): final-top-$(ECO2) $(LANE_VIEWS) $(TT_LIB_FILES)
 check-xprop-$(ECO2): $(ECO2_DIR)/sources.done
 	$(PYTHON_EXE) scripts/xprop_sim.py --design designs/$(ECO2_LEVEL).json --out $(ECO2_CHECK_DIR)/xprop
 
+# PICTURE
+# The ECO's new cells and rerouted nets over the unit picture of its layout
+$(ECO2_LEVEL_DIR)/6_final.$(ECO2).png: $(ECO2_LEVEL_DIR)/6_final.units.png flow/eco_picture.py
+	$(ODB_PYTHON) flow/eco_picture.py $(ECO2_LEVEL_DIR)/6_final.odb $(ECO2_LEVEL_DIR)/eco2_changes.txt $< $@ 2.1
+
 # HAND-OFF
 .PHONY: handoff-$(ECO2)
 handoff-$(ECO2):

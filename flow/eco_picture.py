@@ -15,7 +15,11 @@ CELL = "#000000"
 NET = "#0050ff"
 CLOCK_NET = "#00a000"
 
-database, changes, unit_png, target = sys.argv[1:5]
+# Arguments: database, the ECO stage's list of changes, the unit picture, the
+# picture to write and the release's name for its legend.
+if len(sys.argv) != 6:
+    sys.exit("usage: eco_picture.py DATABASE CHANGES UNITS_PNG TARGET RELEASE")
+database, changes, unit_png, target, release = sys.argv[1:6]
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
@@ -30,22 +34,31 @@ def to_pixels(x, y):
 
 
 # CHANGES
+# A removed cell is counted in the legend; it is no longer in the database.
 cells = []
 nets = []
+removed = []
 with open(changes) as handle:
     for line in handle:
         kind, name = line.split()[:2]
+        if kind not in ("cell", "net", "removed"):
+            sys.exit(f"eco_picture: unknown line in {changes}: {line.strip()}")
+        if kind == "removed":
+            if block.findInst(name) is not None:
+                sys.exit(f"eco_picture: removed cell {name} of {changes} is still in {database}")
+            removed.append(name)
+            continue
         found = block.findInst(name) if kind == "cell" else block.findNet(name)
         if found is None:
-            sys.exit(f"eco1_picture: {kind} {name} of {changes} is not in {database}")
+            sys.exit(f"eco_picture: {kind} {name} of {changes} is not in {database}")
         (cells if kind == "cell" else nets).append(found)
 if not cells:
-    sys.exit(f"eco1_picture: no cell in {changes}")
+    sys.exit(f"eco_picture: no cell in {changes}")
 
 app = QtGui.QGuiApplication([])
 units = QtGui.QImage(unit_png)
 if units.isNull():
-    sys.exit(f"eco1_picture: {unit_png} cannot be read")
+    sys.exit(f"eco_picture: {unit_png} cannot be read")
 image = QtGui.QImage(units.width(), units.height() + 24, QtGui.QImage.Format_ARGB32)
 image.fill(QtGui.QColor("#ffffff"))
 painter = QtGui.QPainter(image)
@@ -94,11 +107,13 @@ for inst in cells:
 # LEGEND
 painter.setFont(QtGui.QFont("DejaVu Sans", 11))
 painter.setPen(QtGui.QPen(QtGui.QBrush(QtGui.QColor("#202020")), 1.0))
-text = (f"Release 1.2 ECO: {len(cells)} new cells (black), {len(nets)} rerouted nets "
-        f"(blue, clock leaves green)")
+text = f"Release {release} ECO: {len(cells)} new cells (black), "
+if removed:
+    text += f"{len(removed)} removed, "
+text += f"{len(nets)} rerouted nets (blue, clock leaves green)"
 painter.drawText(QtCore.QRectF(MARGIN, image.height() - 22, WIDTH - 2 * MARGIN, 18),
                  int(QtCore.Qt.AlignLeft | QtCore.Qt.AlignVCenter), text)
 painter.end()
 if not image.save(target):
-    sys.exit(f"eco1_picture: {target} was not written")
-print(f"eco1_picture: {len(cells)} cells, {len(nets)} nets, {segments} wire segments drawn in {target}")
+    sys.exit(f"eco_picture: {target} was not written")
+print(f"eco_picture: {len(cells)} cells, {len(nets)} nets, {segments} wire segments drawn in {target}")
