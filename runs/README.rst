@@ -301,6 +301,17 @@ typical-only views, so top-level figures are estimates.
      - not read
      - not routed
      - not read
+   * - top, release 2.1: ECO stage and final stage on release 2.0's final database in the clean clone of that
+       ``make signoff``, fast-forwarded to 1a181c8
+     - ``release_2_1.rst``
+     - GDS; sign-off run SIGNOFF PASS (30 passed) and release run SIGNOFF PASS (31 passed); own checks passed;
+       ``make handoff-eco2``
+     - +16.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 61,313 (12,120)
 
 The lane's final hold is the flow's figure after extraction. The sign-off command's slack check read +7.8 ps on the
 second lane run.

@@ -4,7 +4,9 @@ Release 2.1: ring transfers
 Release 2.1 repairs the two transfers between the ring and the core (specification, section Release 2.1). It is
 made as an ECO on release 2.0's final database, by ``make eco-top-eco2`` and ``make final-top-eco2`` (``flow/eco2.mk``,
 ``flow/eco2_stage.py``, settings in ``flow/settings/whistler_csi_eco2.tcl``), and signed off by its own configuration,
-``whistler_csi-eco2``.
+``whistler_csi-eco2``: in a clean clone of 1a181c8 its whole sign-off run and its release run gave SIGNOFF PASS, its
+own checks passed and ``make handoff-eco2`` wrote its views. ``make signoff`` and ``make handoff`` then moved to
+release 2.1.
 
 Faults
 ------
@@ -79,6 +81,151 @@ asynchronous clocks and a synchronizer model that resolves at random near an edg
 on both synthesized netlists found every D and enable pin of ``u_regs`` and ``u_ring_node`` in the released netlist
 with the gates added equal to the patched RTL's, for every state. Neither is part of the project; the sign-off
 equivalence check is.
+
+ECO stage on release 2.0's final database
+-----------------------------------------
+
+The clean clone of release 2.0's clean ``make signoff`` (section of that name below; empty ``build/``, empty HOME, the lock beside it), fast-forwarded to
+1a181c8 after release 2.0's sign-off run, ran ``make build/flow/whistler_csi_eco2/7_eco.odb`` on release 2.0's final
+database (14:35 to 14:59 UTC) and then ``make final-top-eco2``. A first start at 10:22 UTC was stopped with the session
+in its detailed route; the second began from the same inputs. From the stage's log (8 threads)::
+
+   eco2: release: 98294 cells besides fill
+   eco2: unit: 41 cells, 29 port bits
+   eco2: _132618_ (NAND2x1_ASAP7_75t_R) drove nothing and is removed
+   eco2: _132683_ (AO32x1_ASAP7_75t_R) drove nothing and is removed
+   eco2: u_regs.config_req$_SDFFE_PP0P_/D: setup 5226.2 ps, hold 46.1 ps on estimated wires
+   eco2: u_regs.u_config_bank_gate.u_icg/ENA: setup 5122.3 ps, hold 101.7 ps on estimated wires
+   eco2: u_regs.status_ack$_SDFF_PP0_/D: setup 5155.7 ps, hold 54.2 ps on estimated wires
+   eco2: u_regs.u_status_copy_gate.u_icg/ENA: setup 5117.0 ps, hold 102.5 ps on estimated wires
+   eco2: u_regs.u_status_bank_gate.u_icg/ENA: setup 390.8 ps, hold 150.0 ps on estimated wires
+   eco2: 41 cells added, 2 removed; 110 fill cells lifted, 138 placed
+   eco2: 70 changed nets, 0 named by DRT-1231 before, 0 wires taken up
+
+The five pins moved onto the unit as in the trials, and no changed pin needed a delay cell. The two removed gates are
+the trials' gates, here in their RVT flavour, since release 2.0's threshold-voltage recovery had swapped them. The
+detailed route ended with 0 violations after two passes (31 after the first) in 18 min 24 s, with no DRT-1231 stop,
+so the stage ran once. Times from ``times.txt``: ECO stage 1,431 s (peak 25.7 GB), final stage 164 s, GDS 14 s.
+
+The flow's own final report: setup +16.9 ps at SS and hold +5.7 ps at FF (release 2.0: +16.9 and +5.5), 88,706
+placed cells (88,667), 12,120.3 um2 of cells (12,117.3).
+
+.. image:: whistler_csi_eco2.png
+
+The picture (``make build/flow/whistler_csi_eco2/6_final.eco2.png``, drawn from the clean clone's database) shows
+the 41 new cells in the ring registers' area on the west edge and the 70 changed nets.
+
+Sign-off
+--------
+
+``signoff run signoff/whistler_csi_eco2.toml -j 6 --record`` in the clean clone (15:02 to 15:43 UTC):
+``SIGNOFF PASS whistler_csi-eco2: 30 passed; not applicable: antenna, rebuilt, faults, record``. ``record`` had no
+figures to compare in its first run, and wrote them to ``runs/signoff.csv``. From its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - setup at SS (func)
+     - +16.9 ps
+     - +16.9 ps
+   * - hold at FF (func and shift)
+     - +5.5 ps
+     - +5.7 ps
+   * - clock slew at TT
+     - 30.2 ps
+     - 30.2 ps
+   * - core clock port skew at FF
+     - 41.9 ps
+     - 41.9 ps
+   * - power on the workload at SS
+     - 108.13 mW
+     - 108.13 mW
+   * - static IR drop, VDD
+     - 2.06%
+     - 2.06%
+   * - wire length, vias
+     - 1,199,284 um, 1,127,294
+     - 1,199,792 um, 1,128,139
+   * - routing, DRC
+     - 0 violations
+     - 0 violations (131,683 markers in the 15 stock rules, not judged)
+   * - coverage, lines and branches
+     - 99.71%, 99.65%
+     - 99.72%, 99.65%
+   * - mutants, all and control
+     - 93.3%, 90%
+     - 93.3% (28 of 30), 90% (18 of 20)
+
+``frozen``: 6 of 6 items, ``placement: frozen.except allows 2 changes``, no change to pins, pin order, outline or
+clock tree. ``goals``: cells added 41 (at most 60), removed 2 (at most 10), resized 0, moved 0, nets rerouted 96 (at
+most 150). The sign-off command counts 96 rerouted nets against the 70 nets whose pins the stage changed; the
+difference was not traced net by net. The mutants' survivors are 2, 21, 97 and 105, the
+same as in the bench-only run above.
+
+Own checks
+----------
+
+``make -k checks-eco2`` in the clean clone beside the sign-off run (15:02 to 15:21 UTC) passed every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 2.0
+     - release 2.1
+   * - flat timing, setup at SS (func)
+     - +16.9 ps
+     - +16.9 ps
+   * - flat timing, hold at FF (func)
+     - +5.5 ps
+     - +5.7 ps
+   * - core clock insertion at SS, skew at SS and FF
+     - 331.4 ps, 75.8 ps, 76.7 ps
+     - 331.4 ps, 75.8 ps, 76.7 ps
+   * - lane crossings, worst hold out of a lane at FF
+     - 7.5 ps
+     - 6.9 ps
+   * - layout: hold-cell area, SLVT share of cells
+     - 7.37%, 3.07%
+     - 7.37%, 3.07%
+   * - layout: pin faults, pin order changes, lane crossings
+     - 0, 0, 0
+     - 0, 0, 0
+   * - scan shift
+     - 16 chains, 12,058 flops
+     - 16 chains, 12,058 flops
+   * - four-state simulation
+     - no control output unknown
+     - no control output unknown
+
+Release run
+-----------
+
+``signoff run signoff/whistler_csi_eco2.toml -j 6 --release --out build/signoff/whistler_csi-eco2-release`` in the
+clean clone, beside the hand-off (15:43 to 16:32 UTC)::
+
+   SIGNOFF PASS whistler_csi-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+Here ``record`` compared the figures that the first run had written, and passed.
+
+Hand-off
+--------
+
+``make handoff-eco2`` in the clean clone (15:43 to 16:04 UTC, 21 min 6 s) wrote and checked release 2.1's views into
+``build/handoff_eco2`` (21 files in its manifest). Its LEF and GDS checks passed, its endpoint check timed the
+written constraints of both levels and modes as the project's did, the final pins equal ``doc/pin_order.csv``, its
+Liberty check passed on 3 views (core clock insertion 324.3, 263.7 and 235.0 ps at SS, TT and FF), and its flat
+timing on the delivered netlists read the run's own figures (insertion 331.4 ps, skew 75.8 ps at SS and 76.7 ps at
+FF, hold +5.7 ps at FF). It wrote the per-macro clock table ``whistler_csi_eco2_macro_clock.rst`` (generated by
+``scripts/flat_timing.py``), committed beside this record. Against release 2.0's table, every arrival and slack is within 0.1 ps but those of
+the latest flop that captures ``u_mac_array.u_lane[0]``'s outputs: 0.63 ps later at SS and 0.51 ps at FF, so the
+lane's output hold at FF reads 6.93 ps against 7.48. No clock net's wires differ between the two databases (compared
+net by net with a scratch script, not part of the project); the cause of the 0.6 ps was not traced further.
+The manifest names 1a181c8 with ``runs/signoff.csv`` and the clock table changed in the clone's tree, since both
+were written there by this run and the sign-off run before it.
 
 ECO stage trials
 ----------------
@@ -164,10 +311,25 @@ The flow steps took 509 s and 756 s against 339 s and 413 s in the run alone at 
 slower than the recorded runs' (release 2.0's global route took 4,339 s here against 2,133 s). CI alone was not
 timed.
 
+Release 2.0's clean ``make signoff``
+-------------------------------------
+
+The clean clone of de2c79c (empty ``build/``, empty HOME, the lock beside it) ran ``make signoff``, which now runs
+``make signoff-r2``, from 05:52 UTC: ``SIGNOFF PASS csi_mac_lane: 27 passed`` and ``SIGNOFF PASS whistler_csi-r2: 30
+passed`` (report written at 10:47 UTC), with setup +16.9 ps, hold +5.5 ps and every figure of ``runs/signoff.csv`` as recorded. Every stage
+time of this machine is above the recorded run's (global route 4,339 s, route 6,933 s, ECO 1,801 s). Its own checks
+had passed the four-state simulation and the layout check when the session stopped the run at 5 h 10 min, in the
+flat timing check. In the same clone at 1a181c8 (no input of release 2.0's stages changed), ``make -k checks-r2``
+found no stage to redo and passed every own check in 19 min 24 s: flat timing (setup +16.9 ps at SS, hold +5.5 ps at
+FF, insertion 331.4 ps, skew 75.8 and 76.7 ps), layout, scan shift (16 chains, 12,058 flops) and four-state
+simulation.
+
 Not run
 -------
 
-- The ECO stage on release 2.0's final database, with its detailed route, and everything after it: the final views,
-  the sign-off run of ``whistler_csi-eco2`` (with ``--record`` for its first run, since ``runs/signoff.csv`` has no
-  row for it yet), its release run, the own checks (``make checks-eco2``) and the hand-off views.
-- The ``frozen`` check against release 2.0's final database, and the ``goals`` check.
+- ``make signoff-eco2`` as one command. Its parts ran in the clean clone, each from committed files: ``make signoff``
+  (the lane's and release 2.0's sign-off runs), ``make checks-r2``, the ECO and final stages, the sign-off run of
+  ``whistler_csi-eco2`` and ``make checks-eco2``. ``make signoff`` now runs ``make signoff-eco2`` and was not run
+  again after the switch.
+- CI alone since release 2.1's steps were added: the CI run that landed 1a181c8 passed in 1,172 s (19 min 32 s), and
+  no other run was timed.

@@ -44,6 +44,22 @@ whistler_csi-eco1,setup_slack_ns,0.014992
 whistler_csi-eco1,synth_cells,74828
 whistler_csi-eco1,timed_endpoints,51314
 whistler_csi-eco1,wire_length_um,943603
+whistler_csi-eco2,bench_read_latency_cycles,3
+whistler_csi-eco2,bench_row_update_cycles,512
+whistler_csi-eco2,bench_select_cycles,2673
+whistler_csi-eco2,cell_area_um2,12120.3
+whistler_csi-eco2,core_area_um2,61312.6
+whistler_csi-eco2,die_area_um2,62409.3
+whistler_csi-eco2,excepted_endpoints,608
+whistler_csi-eco2,exceptions,16
+whistler_csi-eco2,hold_slack_ns,0.005653
+whistler_csi-eco2,max_delays_ns,1.25
+whistler_csi-eco2,period_ns,1.25
+whistler_csi-eco2,power_mw,108.129
+whistler_csi-eco2,setup_slack_ns,0.016861
+whistler_csi-eco2,synth_cells,74457
+whistler_csi-eco2,timed_endpoints,51338
+whistler_csi-eco2,wire_length_um,1.19979e+06
 whistler_csi-r2,bench_read_latency_cycles,3
 whistler_csi-r2,bench_row_update_cycles,512
 whistler_csi-r2,bench_select_cycles,2673
