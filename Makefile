@@ -310,9 +310,11 @@ power-sources: $(TOP_DIR)/5_2_grid.odb
 	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1500
 
 # SIGNOFF
-# Release 2.0 is the release: make signoff rebuilds the lane and release 2.0's
-# top from their sources, judges both and runs release 2.0's own checks
-# (make signoff-r2, flow/r2.mk).
+# Release 2.1 is the release: make signoff rebuilds the lane and release 2.0's
+# top from their sources, makes release 2.1's ECO on release 2.0's final
+# database, judges all three and runs both tops' own checks (make
+# signoff-eco2, flow/eco2.mk). Release 2.0 alone stays as make signoff-r2
+# (flow/r2.mk).
 #
 # Release 1.2 stays buildable as make signoff-1.2. Every level is rebuilt from
 # its sources, the lane first, since the top reads its views, and release
@@ -326,7 +328,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_RUNS := signoff-$(LANE) signoff-$(TOP) signoff-$(TOP)-eco1
 .PHONY: $(SIGNOFF_RUNS) signoff-1.2
 signoff:
-	$(MAKE) --no-print-directory signoff-r2
+	$(MAKE) --no-print-directory signoff-eco2
 
 signoff-1.2:
 	status=0; \

@@ -24,18 +24,51 @@ build wrote the views (at 92fa8a0; at db1c6a7 it found them up to date). Release
 Release 2.1
 -----------
 
-Release 2.1 repairs the two transfers between the ring and the core (specification, section Release 2.1) as an ECO on
-release 2.0's layout. It is not signed off yet, and release 2.0 is still the release delivered. For integration it
-keeps release 2.0's ports, pins, pin order, outline, constraints, clock tree and scan chain order. The logic ahead of
-two flops and three clock gates of the transfers changes, so scan test patterns must be generated again. A ring
-controller may rely on two more rules (interface specification, section Register ring): a write frame reaches the core
-whole, and every byte of one read frame comes from the same status transfer. Its views will be written into
-``build/handoff_eco2`` by ``make handoff-eco2``.
+Release 2.1 is the release delivered now. It repairs the two transfers between the ring and the core (specification,
+section Release 2.1) as an ECO on release 2.0's final database: 41 gates added and 2 removed, no released cell moved
+or resized (``runs/release_2_1.rst``). For integration it keeps release 2.0's ports, pins, pin order, outline,
+constraints, clock tree and scan chain order. The logic ahead of two flops and three clock gates of the transfers
+changes, so scan test patterns must be generated again. A ring controller may rely on two more rules (interface
+specification, section Register ring): a write frame reaches the core whole, and every byte of one read frame comes
+from the same status transfer. Its figures, from the sign-off run of ``whistler_csi-eco2`` and ``make checks-eco2``
+in a clean clone of 1a181c8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup at SS, sign-off
+     - +16.9 ps
+     - +16.9 ps
+   * - hold at FF, sign-off
+     - +5.5 ps
+     - +5.7 ps
+   * - core insertion and skew at SS, flat
+     - 331.4 ps, 75.8 ps
+     - 331.4 ps, 75.8 ps
+   * - core skew at FF, flat
+     - 76.7 ps
+     - 76.7 ps
+   * - worst hold out of a lane at FF, flat
+     - 7.5 ps
+     - 6.9 ps
+   * - power on the workload
+     - 108.13 mW
+     - 108.13 mW
+   * - static IR drop of the top
+     - 2.06%
+     - 2.06%
+
+Its views are in ``build/handoff_eco2``, written by ``make handoff`` (which runs ``make handoff-eco2``) as described
+under Delivered views, and its per-macro clock table is ``runs/whistler_csi_eco2_macro_clock.rst``. Release 2.0's
+views stay as ``make handoff-r2``.
 
 Release 2.0
 -----------
 
-Release 2.0 is the release delivered now. It is a new layout of release 1.2's RTL: ports, pins, pin order, outline,
+Release 2.0 was the release before release 2.1. It is a new layout of release 1.2's RTL: ports, pins, pin order, outline,
 macro row, the lanes' placement and abstract, the grid and the layers are those of release 1.2, and the core clock
 tree, the scan order and the placement of the standard cells are new (specification, sections Clock tree and
 Release 2.0; ``runs/release_2_0.rst``). For integration it differs from release 1.2 in these figures, from the second
@@ -69,7 +102,7 @@ whole run of ``make signoff-r2`` (sign-off run of ``whistler_csi-r2`` and ``make
      - 2.06%
      - 2.06%
 
-Its views are in ``build/handoff_r2``, written by ``make handoff`` (which runs ``make handoff-r2``) as described
+Its views are in ``build/handoff_r2``, written by ``make handoff-r2`` as described
 under Delivered views, and its per-macro clock table is ``runs/whistler_csi_r2_macro_clock.rst``. Scan test
 patterns must be generated again for release 2.0, since the order of the flops in each chain changed. The rest of
 these notes holds for every release, with release 1.1's figures.

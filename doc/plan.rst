@@ -654,7 +654,7 @@ Release 2.0 is signed off and released, so the repair is made as an ECO on its f
 * Release 2.1 has its own sign-off configuration, ``whistler_csi-eco2``, with the locked limits of the top, a
   ``[frozen]`` table against release 2.0's final database and its own goals. ``make signoff-eco2`` judges the lane,
   release 2.0 and release 2.1 and runs the own checks on both tops, and ``make handoff-eco2`` writes release 2.1's
-  views.
+  views. Release 2.1 is the release, so ``make signoff`` and ``make handoff`` run these two.
 
 The ECO adds no flop and moves no clock cell, so the scan chains and the clock tree are release 2.0's.
 

@@ -25,11 +25,12 @@ handoff_need = for file in $(1); do test -s $$file || { echo "handoff: $$file is
 # Final-stage folder of a level, by design name
 handoff_level = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
 
-# make handoff writes the release's views, release 2.0's (make handoff-r2,
-# flow/r2.mk); make handoff-1.2 writes release 1.1's and release 1.2's.
+# make handoff writes the release's views, release 2.1's (make handoff-eco2,
+# flow/eco2.mk); make handoff-r2 writes release 2.0's, and make handoff-1.2
+# release 1.1's and release 1.2's.
 .PHONY: handoff handoff-1.2 handoff-eco1
 handoff:
-	$(MAKE) --no-print-directory handoff-r2
+	$(MAKE) --no-print-directory handoff-eco2
 
 handoff-1.2: $(HANDOFF_DIR)/manifest.txt .WAIT handoff-eco1
 
