@@ -308,8 +308,18 @@ CI
    ci: 17 passed, 0 failed, 2484 s in steps, 1484 s wall
 
 The flow steps took 509 s and 756 s against 339 s and 413 s in the run alone at d8d5e1b. The machine itself is also
-slower than the recorded runs' (release 2.0's global route took 4,339 s here against 2,133 s). CI alone was not
-timed.
+slower than the recorded runs' (release 2.0's global route took 4,339 s here against 2,133 s).
+
+``.ci/run`` alone on a clean clone of 593f553, the commit that moved ``make signoff`` to release 2.1, with an empty
+HOME (16:37 to 16:56 UTC, with nothing else running): 17 passed, 1,114 s of ``make ci`` wall time, 1,118 s with the package installs::
+
+   ci: bench            passed  298
+   ci: lane-flow        passed  475
+   ci: eco-bench        passed  299
+   ci: eco2-bench       passed  296
+   ci: top-flow         passed  499
+   ci: top-early        passed  73
+   ci: 17 passed, 0 failed, 2007 s in steps, 1114 s wall
 
 Release 2.0's clean ``make signoff``
 -------------------------------------
@@ -331,5 +341,3 @@ Not run
   (the lane's and release 2.0's sign-off runs), ``make checks-r2``, the ECO and final stages, the sign-off run of
   ``whistler_csi-eco2`` and ``make checks-eco2``. ``make signoff`` now runs ``make signoff-eco2`` and was not run
   again after the switch.
-- CI alone since release 2.1's steps were added: the CI run that landed 1a181c8 passed in 1,172 s (19 min 32 s), and
-  no other run was timed.

@@ -14,7 +14,7 @@ summary beat of the result stream carries the number of its selection.
 ECO on release 2.0's final database: `eco/eco2/rtl.patch` on the released RTL and release 1.2's patch, 41 gates
 added, 2 removed, no released cell moved or resized, and only the changed nets routed again (`runs/release_2_1.rst`).
 In a clean clone of 1a181c8 its sign-off run and its release run gave SIGNOFF PASS, its own checks passed and
-`make handoff-eco2` wrote its views. `make signoff` rebuilds the lane, release 2.0 and release 2.1 from a clean
+`make handoff-eco2` wrote its views. Since commit 593f553, `make signoff` rebuilds the lane, release 2.0 and release 2.1 from a clean
 checkout and judges all three, and `make handoff` writes release 2.1's views. Releases 2.0 and earlier can start a
 configuration transfer part-way through a write frame's bytes, can answer a 16-bit read with bytes of two status
 transfers, and load the held banks during a reset (specification, section Release 2.1).
@@ -84,8 +84,8 @@ Closed:
   `runs/whistler_csi_r2_tree.png`).
 - Release 1.2's breakdown (`runs/release_1_2_breakdown.rst`) and release 2.0's (`runs/release_2_0.rst`).
 - CI takes release 2.0's top through global placement, with `signoff --early` and the floorplan check on it, and runs
-  every release's bench. The CI run that landed 1a181c8 passed in 1,172 s (19 min 32 s); before release 2.1's steps
-  were added, CI passed alone on a clean clone of d8d5e1b in 856 s of `make ci`, 14 min 20 s with the installs.
+  every release's bench. `.ci/run` alone on a clean clone of 593f553 with an empty HOME passed 17 steps in 1,114 s of
+  `make ci` wall time, 18 min 38 s with the package installs (`runs/release_2_1.rst`, CI).
 - The specification's clock-tree, release 2.0 and release 2.1 sections, and the design review's rows R1 to R5 and
   its release 2.1 section.
 - Release 1.2 and every release before it, with their records in `runs/` (`runs/history.rst`).
