@@ -106,12 +106,15 @@ $(ECO2_FINAL) &: $(ECO2_LEVEL_DIR)/final.sum
 
 # SIGN-OFF
 # Release 2.1 is judged with the lane and release 2.0, whose final database it
-# starts from. The lane is judged while the tops are built, and release 2.0's
-# top while the ECO stage runs.
+# starts from. The lane is judged first, then release 2.0's top, then release
+# 2.1's ECO stage is run and its top judged, one at a time: with the two tops'
+# runs side by side, or release 2.0's run beside the ECO stage, a process was
+# killed for memory on a machine of 47 GB. The own checks of both tops then
+# run side by side.
 .PHONY: signoff-$(ECO2) signoff-$(TOP)-$(ECO2)
 signoff-$(ECO2):
 	status=0; \
-	$(MAKE) -k -j2 signoff-$(TOP)-$(R2) signoff-$(TOP)-$(ECO2) || status=1; \
+	$(MAKE) -k -j1 signoff-$(TOP)-$(R2) signoff-$(TOP)-$(ECO2) || status=1; \
 	$(MAKE) -k -j2 checks-$(R2) checks-$(ECO2) || status=1; \
 	exit $$status
 
