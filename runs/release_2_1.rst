@@ -87,8 +87,9 @@ ECO stage on release 2.0's final database
 
 The clean clone of release 2.0's clean ``make signoff`` (section of that name below; empty ``build/``, empty HOME, the lock beside it), fast-forwarded to
 1a181c8 after release 2.0's sign-off run, ran ``make build/flow/whistler_csi_eco2/7_eco.odb`` on release 2.0's final
-database (14:35 to 14:59 UTC) and then ``make final-top-eco2``. A first start at 10:22 UTC was stopped with the session
-in its detailed route; the second began from the same inputs. From the stage's log (8 threads)::
+database (14:35 to 14:59 UTC) and then ``make final-top-eco2``. A first start at 10:22 UTC, beside release 2.0's sign-off run, was
+killed for memory in its detailed route (the kernel's log names its openroad process at 25 GB); the second began
+from the same inputs with nothing beside it. From the stage's log (8 threads)::
 
    eco2: release: 98294 cells besides fill
    eco2: unit: 41 cells, 29 port bits
@@ -334,10 +335,31 @@ found no stage to redo and passed every own check in 19 min 24 s: flat timing (s
 FF, insertion 331.4 ps, skew 75.8 and 76.7 ps), layout, scan shift (16 chains, 12,058 flops) and four-state
 simulation.
 
+``make signoff`` after the switch
+--------------------------------
+
+In the same clone, at 593f553 (``make signoff`` now runs ``make signoff-eco2``), with every stage up to date, ``make
+signoff`` ran from 17:02 to 18:09 UTC and failed:
+
+- ``SIGNOFF PASS csi_mac_lane: 27 passed`` and ``SIGNOFF PASS whistler_csi-r2: 30 passed``, with ``record`` compared.
+- The sign-off run of ``whistler_csi-eco2``, which the rule ran beside release 2.0's, was killed for memory after
+  about 25 minutes: the kernel's log names a Python process at 10.5 GB, and make reports the run killed. The
+  machine has 47 GB.
+- ``make checks-r2`` and ``make checks-eco2``, side by side, passed every own check.
+
+Since c6f67f9, ``make signoff-eco2`` runs the lane's, release 2.0's and release 2.1's sign-off runs one at a time,
+and with that rule the clean build in this clone would also have kept the ECO stage apart from release 2.0's run.
+``make signoff-whistler_csi-eco2`` at c6f67f9, in the same clone, then ran the lane's run and release 2.1's::
+
+   SIGNOFF PASS csi_mac_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS whistler_csi-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+(18:32 to 18:56 UTC, 23 min 39 s, peak 15.7 GB in one process). Here ``record`` compared release 2.1's recorded
+figures and passed, with setup +16.9 ps and hold +5.7 ps as before.
+
 Not run
 -------
 
-- ``make signoff-eco2`` as one command. Its parts ran in the clean clone, each from committed files: ``make signoff``
-  (the lane's and release 2.0's sign-off runs), ``make checks-r2``, the ECO and final stages, the sign-off run of
-  ``whistler_csi-eco2`` and ``make checks-eco2``. ``make signoff`` now runs ``make signoff-eco2`` and was not run
-  again after the switch.
+- ``make signoff`` to a pass as one command since release 2.1's switch. At 593f553 it failed for memory (section
+  above); at c6f67f9 its parts passed in the clean clone, each from committed files, but the whole command was not
+  run again.

@@ -94,8 +94,12 @@ Closed:
 
 Open:
 
-- `make signoff-eco2` has not run as one command, nor `make signoff` since it moved to release 2.1: release 2.1's
-  record comes from its parts, run one after another in the clean clone (`runs/release_2_1.rst`, Not run).
+- `make signoff` has not passed as one command since it moved to release 2.1. In the clean clone at 593f553, with
+  every stage up to date, the lane and release 2.0 passed and every own check passed, but release 2.1's sign-off run,
+  which the rule ran beside release 2.0's, was killed for memory. Since c6f67f9 the rule runs the sign-off runs one
+  at a time, and there `make signoff-whistler_csi-eco2` in the same clone gave SIGNOFF PASS for the lane (27 passed)
+  and release 2.1 (31 passed, recorded figures compared); release 2.1's record comes from these parts
+  (`runs/release_2_1.rst`, sections `make signoff` after the switch and Not run).
 - Release 2.1's bench has no test for a carry of `select_count`, a partial write of `sinr_threshold`, or the
   configuration bank's load during a ring reset (`runs/release_2_1.rst`, Bench).
 - The routed level-2 net into the north-west group of the core tree runs 41.0 um through the gap between the
@@ -132,8 +136,10 @@ with the count of the steps that passed and failed and the wall time.
 | `make X.units.png`, `make X.tree.png` | the units of a database, and the core tree's upper levels over them |
 | `make selftest` | the own checks on broken inputs |
 
-Builds go to `build/`. Each stage's thread count is set in its level's settings (`flow/settings/`), since placement
-and routing differ with it, and `build/flow/*/logs/times.txt` records each stage's time and peak memory.
+Release 2.1's ECO stage peaks at 25.7 GB and a top's sign-off run at 15.6 GB in one process, so `make signoff` runs
+them one at a time. Builds go to `build/`. Each stage's thread count is set in its level's settings
+(`flow/settings/`), since placement and routing differ with it, and `build/flow/*/logs/times.txt` records each stage's
+time and peak memory.
 
 | folder | contents |
 | --- | --- |
