@@ -357,9 +357,13 @@ and with that rule the clean build in this clone would also have kept the ECO st
 (18:32 to 18:56 UTC, 23 min 39 s, peak 15.7 GB in one process). Here ``record`` compared release 2.1's recorded
 figures and passed, with setup +16.9 ps and hold +5.7 ps as before.
 
+At c6f67f9, in the same clone, ``make signoff`` then ran whole from 19:04 to 20:16 UTC (1 h 11 min, every stage up
+to date) and passed: ``SIGNOFF PASS`` for ``csi_mac_lane`` (27 passed), ``whistler_csi-r2`` (30 passed) and
+``whistler_csi-eco2`` (31 passed), one at a time, and ``make checks-r2`` and ``make checks-eco2`` passed every own
+check; make's exit status was 0.
+
 Not run
 -------
 
-- ``make signoff`` to a pass as one command since release 2.1's switch. At 593f553 it failed for memory (section
-  above); at c6f67f9 its parts passed in the clean clone, each from committed files, but the whole command was not
-  run again.
+- ``make signoff`` from an empty ``build/`` after the switch: the clone's stages were built from committed files
+  before the switch, and the whole command at c6f67f9 found every stage up to date.

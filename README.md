@@ -94,12 +94,10 @@ Closed:
 
 Open:
 
-- `make signoff` has not passed as one command since it moved to release 2.1. In the clean clone at 593f553, with
-  every stage up to date, the lane and release 2.0 passed and every own check passed, but release 2.1's sign-off run,
-  which the rule ran beside release 2.0's, was killed for memory. Since c6f67f9 the rule runs the sign-off runs one
-  at a time, and there `make signoff-whistler_csi-eco2` in the same clone gave SIGNOFF PASS for the lane (27 passed)
-  and release 2.1 (31 passed, recorded figures compared); release 2.1's record comes from these parts
-  (`runs/release_2_1.rst`, sections `make signoff` after the switch and Not run).
+- `make signoff` since the switch ran only in the clean clone whose stages were already built: at 593f553 release
+  2.1's sign-off run, beside release 2.0's, was killed for memory; since c6f67f9 the rule runs the sign-off runs one
+  at a time, and there the whole `make signoff` passed (lane 27, release 2.0 30 and release 2.1 31 passed, every own
+  check passed). A run from an empty `build/` after the switch was not made (`runs/release_2_1.rst`).
 - Release 2.1's bench has no test for a carry of `select_count`, a partial write of `sinr_threshold`, or the
   configuration bank's load during a ring reset (`runs/release_2_1.rst`, Bench).
 - The routed level-2 net into the north-west group of the core tree runs 41.0 um through the gap between the
